@@ -128,18 +128,22 @@ STATUS is read from the core. Its fields are listed below.
 The core accepts or refuses each access that needs it, and a refused access
 ends with PSLVERR and has no effect. The rules are listed below.
 
-.. table:: Core command rules
+.. list-table:: Core command rules
+   :header-rows: 1
+   :widths: 40 60
 
-   ====================  ===================================================
-   Access                Accepted when
-   ====================  ===================================================
-   CTRL write, START=1   no search, no result waiting and no load open
-   CTRL write, START=0   always (no effect)
-   WINDOW ... SEARCH     no search and no result waiting
-   write
-   TSET_COMMIT write     no search and no result waiting
-   STATUS read           always
-   ====================  ===================================================
+   * - Access
+     - Accepted when
+   * - CTRL write, START = 1
+     - no search, no result waiting and no load open
+   * - CTRL write, START = 0
+     - always (no effect)
+   * - WINDOW, CENTRE, STEP or SEARCH write
+     - no search and no result waiting
+   * - TSET_COMMIT write
+     - no search and no result waiting
+   * - STATUS read
+     - always
 
 On START the core first drops ``smp_ready`` and waits one cycle, so that a beat
 accepted in the same cycle as the request is seen. It then decides. On accept
@@ -288,28 +292,28 @@ set that the point selects.
 
 The outcome wherever two requests can meet on one resource is listed below.
 
-.. table:: Outcomes of meeting requests
+.. list-table:: Outcomes of meeting requests
+   :header-rows: 1
+   :widths: 40 60
 
-   =======================================  ===============================================
-   Case                                     Outcome
-   =======================================  ===============================================
-   START while a load is open               PSLVERR, the load goes on
-   START and a first beat in the same       the beat is accepted and opens the load, START
-   cycle, or while ``smp_ready`` closes       gets PSLVERR
-   START while a search runs or a result    PSLVERR
-   waits
-   configuration write or TSET_COMMIT       PSLVERR, nothing changes
-   from START until the result is taken
-   TSET_COMMIT during a load                both complete; bank writes go first on the
-                                            lanes' bus and the target-set beats take the
-                                            free cycles, so their order is free
-   target-set write against the target-set  cannot meet: TSET_COMMIT is refused during a
-   reads at pass start                      search
-   STATUS read at any time                  the core's state when it answered
-   result not taken (``res_ready`` = 0)       ``res_valid`` and ``res_data`` are held, ``smp_ready``
-                                            stays 0, and START, configuration writes and
-                                            TSET_COMMIT get PSLVERR until it is taken
-   =======================================  ===============================================
+   * - Case
+     - Outcome
+   * - START while a load is open
+     - PSLVERR, and the load goes on
+   * - START and a first beat in the same cycle, or while ``smp_ready`` closes
+     - the beat is accepted and opens the load, and START gets PSLVERR
+   * - START while a search runs or a result waits
+     - PSLVERR
+   * - configuration write or TSET_COMMIT from START until the result is taken
+     - PSLVERR, and nothing changes
+   * - TSET_COMMIT during a load
+     - both complete; bank writes go first on the lanes' bus and the target-set beats take the free cycles, so their order is free
+   * - target-set write against the target-set reads at pass start
+     - cannot meet, because TSET_COMMIT is refused during a search
+   * - STATUS read at any time
+     - the core's state when it answered
+   * - result not taken (``res_ready`` = 0)
+     - ``res_valid`` and ``res_data`` are held, ``smp_ready`` stays 0, and START, configuration writes and TSET_COMMIT get PSLVERR until it is taken
 
 8 Resets
 ========
@@ -317,27 +321,27 @@ The outcome wherever two requests can meet on one resource is listed below.
 Each reset's effect is given in the Cerise-RPO specification (section 6.2). At
 the ports it appears as listed below.
 
-.. table:: Reset outcomes at the ports
+.. list-table:: Reset outcomes at the ports
+   :header-rows: 1
+   :widths: 40 60
 
-   ========================================  ==============================================
-   Case                                      Outcome
-   ========================================  ==============================================
-   ``rst_n`` during a load                     the load is abandoned; the next beat after the
-                                             reset opens a new load at word 0
-   ``rst_n`` during a search                   no result is sent; STATUS reads idle
-   ``rst_n`` while a result waits              the result is dropped and ``res_valid`` falls
-   ``rst_n`` during an access that needs the   PSLVERR; a TSET_COMMIT may or may not have
-   core                                      been written, every other command has no
-                                             lasting effect
-   access that needs the core, from          PSLVERR while the APB side sees the core in
-   ``rst_n`` low until the APB side sees the   reset, which ends at most 4 pclk cycles after
-   core leave reset                          the core leaves reset
-   first beat after ``rst_n`` ends             ``smp_ready`` rises 2 or 3 clk cycles after
-                                             ``rst_n`` rises; the beat waits until then
-   ``presetn`` during an access                the transfer is abandoned; a command that the
-                                             core had already seen takes effect
-   ``presetn`` during a search                 the search goes on and its result is sent
-   first access after ``presetn`` ends         it waits (``apb_ready`` = 0) until the APB side
-                                             leaves reset, 2 or 3 pclk cycles after
-                                             ``presetn`` rises, and is then answered
-   ========================================  ==============================================
+   * - Case
+     - Outcome
+   * - ``rst_n`` during a load
+     - the load is abandoned, and the next beat after the reset opens a new load at word 0
+   * - ``rst_n`` during a search
+     - no result is sent, and STATUS reads idle
+   * - ``rst_n`` while a result waits
+     - the result is dropped and ``res_valid`` falls
+   * - ``rst_n`` during an access that needs the core
+     - PSLVERR; a TSET_COMMIT may or may not have been written, and every other command has no lasting effect
+   * - access that needs the core, from ``rst_n`` low until the APB side sees the core leave reset
+     - PSLVERR while the APB side sees the core in reset, which ends at most 4 pclk cycles after the core leaves reset
+   * - first beat after ``rst_n`` ends
+     - ``smp_ready`` rises 2 or 3 clk cycles after ``rst_n`` rises, and the beat waits until then
+   * - ``presetn`` during an access
+     - the transfer is abandoned, and a command that the core had already seen takes effect
+   * - ``presetn`` during a search
+     - the search goes on and its result is sent
+   * - first access after ``presetn`` ends
+     - it waits (``apb_ready`` = 0) until the APB side leaves reset, 2 or 3 pclk cycles after ``presetn`` rises, and is then answered

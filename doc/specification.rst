@@ -69,13 +69,13 @@ reference levels.
 
 .. table:: Target-set word
 
-   ===============  =======================================================
-   Bits             Content
-   ===============  =======================================================
-   [10k+9:10k]      coefficient c(k), k = 0 to 11, 256 is unity
-   [120+8j+7:120+8j] reference level r(j), j = 0 to 15
-   [255:248]        reserved, ignored
-   ===============  =======================================================
+   ==================  ====================================================
+   Bits                Content
+   ==================  ====================================================
+   [10k+9:10k]         coefficient c(k), k = 0 to 11, 256 is unity
+   [120+8j+7:120+8j]   reference level r(j), j = 0 to 15
+   [255:248]           reserved, ignored
+   ==================  ====================================================
 
 Slots ``k >= FIR_TAPS`` are ignored. Firmware computes the levels from the
 partial-response target, so the lane needs no multiplier for them.
@@ -280,12 +280,12 @@ The design has two clocks, which are asynchronous to each other.
 
 .. table:: Clocks
 
-   =====  ==================  =======  =========================================
-   Clock  func                shift    Drives
-   =====  ==================  =======  =========================================
-   clk    1.17647 ns (850 MHz) 10 ns   lanes, front end, replay, search, result
-   pclk   5.0 ns (200 MHz)    10 ns    APB register file
-   =====  ==================  =======  =========================================
+   =====  =====================  =======  ========================================
+   Clock  func                   shift    Drives
+   =====  =====================  =======  ========================================
+   clk    1.17647 ns (850 MHz)   10 ns    lanes, front end, replay, search, result
+   pclk   5.0 ns (200 MHz)       10 ns    APB register file
+   =====  =====================  =======  ========================================
 
 Setup uncertainty is 35 ps on clk and 150 ps on pclk, and hold uncertainty is
 10 ps, in both modes. Setup and hold are signed off at SS (0.63 V, 100 C) and
