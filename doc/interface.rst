@@ -279,9 +279,9 @@ Edge P below is the rising edge at which the lane samples ``pass_start`` = 1.
   pass.
 * ``pt_load`` must be sampled no earlier than edge P + 4110 of the previous
   pass, and ``pass_start`` no earlier than 4 edges after ``pt_load``.
-* ``score_valid`` is 1 for exactly one cycle, at a fixed number of cycles after
-  edge P, with ``score_sqerr`` and ``score_lowrel``. Both are zero while
-  ``score_valid`` is 0.
+* ``score_valid`` is 1 for exactly one cycle, the cycle after edge P + 4133,
+  with ``score_sqerr`` and ``score_lowrel``, so the top samples the score at
+  edge P + 4134. Both are zero while ``score_valid`` is 0.
 
 The lane forms its point at ``pt_load`` from ``pt_centre``, ``pt_step``, ``pt_first``
 and ``pt_index`` (Cerise-RPO specification, section 4.1), and reads the target
