@@ -31,6 +31,7 @@
   "bench": {
     "top": "rpo_lane_tb",
     "files": [
+      "tb/models/ICGx1_ASAP7_75t_L.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram7_64x256.sv",
       "tb/rpo_model_pkg.sv",
@@ -40,8 +41,14 @@
     "data": [],
     "seconds": 20,
     "plusargs": [
-      "+test=passes"
-    ]
+      "+test=scores +seed=1",
+      "+test=timing +seed=2",
+      "+test=clean +seed=3",
+      "+test=bank +seed=4",
+      "+test=reset +seed=5",
+      "+test=known +seed=6"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/rpo_model_pkg.sv",
