@@ -23,6 +23,30 @@ name = "shift"
 sdc  = ["constraints/rpo_lane_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every lane port is registered on both sides of the boundary. Of the cycle
+# less uncertainty (1,141 ps), 351 ps are inside the lane, 440 ps are the wire
+# to the top and 350 ps the top's register, so each side sees 790 ps outside.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.790]
+output_ns = [0.0, 0.790]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 

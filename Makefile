@@ -1,0 +1,174 @@
+# ============================================================================
+# Makefile : Cerise-RPO flow from RTL to placement
+# ============================================================================
+
+LEVEL   ?= rpo_lane
+THREADS ?= 4
+
+LEVELS  := rpo_lane cerise_rpo
+BUILD   := build/$(LEVEL)
+LOGS    := $(BUILD)/logs
+STAMPS  := $(BUILD)/stamps
+TECH    := build/tech/tech.tcl
+WORK    := build/work_flow
+
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+  $(error LEVEL must be one of $(LEVELS))
+endif
+
+export LEVEL THREADS
+
+.DELETE_ON_ERROR:
+.PHONY: all tech synth floorplan pdn place cts grt route finish abstract \
+        check-floorplan taps FORCE
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(LEVEL).json)
+ifeq ($(RTL_FILES),)
+  $(error no RTL files in designs/$(LEVEL).json)
+endif
+
+SETTINGS   := flow/settings/$(LEVEL).tcl
+SDC_FILES  := $(wildcard constraints/$(LEVEL)_*.sdc)
+FLOW_LIB   := $(wildcard flow/lib/*.tcl)
+STAGE_LIB  := $(wildcard flow/stages/[!0-9]*)
+PIN_FILES  := $(wildcard flow/pins/*)
+COMMON     := $(TECH) $(FLOW_LIB) $(SETTINGS)
+
+# The top places the lane from its abstract
+LANE_VIEWS := build/rpo_lane/rpo_lane.lef build/rpo_lane/rpo_lane_slow.lib \
+              build/rpo_lane/rpo_lane_typical.lib build/rpo_lane/rpo_lane_fast.lib
+ifeq ($(LEVEL),cerise_rpo)
+  BLOCK_VIEWS := $(LANE_VIEWS)
+endif
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the hash of its stage's inputs and is rewritten only when
+# that hash changes. Stages depend on stamps, never on source dates, so a
+# fresh checkout over an old build folder redoes only what really changed.
+define write_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+build/tech/stamps/tech.hash: flow/tech/make_tech.tcl FORCE
+	$(write_stamp)
+
+$(STAMPS)/1_synth.hash: flow/synth/synth.tcl designs/$(LEVEL).json $(RTL_FILES) $(COMMON) FORCE
+	$(write_stamp)
+
+$(STAMPS)/2_floorplan.hash: flow/stages/2_floorplan.tcl $(BUILD)/1_synth.v $(STAGE_LIB) $(PIN_FILES) $(BLOCK_VIEWS) $(SDC_FILES) $(COMMON) FORCE
+	$(write_stamp)
+
+$(STAMPS)/%.hash: flow/stages/%.tcl $(STAGE_LIB) $(SDC_FILES) $(COMMON) FORCE
+	$(write_stamp)
+
+# ============================================================================
+# Technology
+# ============================================================================
+
+tech: $(TECH)
+
+$(TECH): build/tech/stamps/tech.hash
+	@mkdir -p build/tech
+	TECH_DIR=build/tech openroad -exit -no_init -threads $(THREADS) flow/tech/make_tech.tcl \
+	  > build/tech/make_tech.log 2>&1 || { tail -n 30 build/tech/make_tech.log; exit 1; }
+	@tail -n 1 build/tech/make_tech.log
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.v: $(STAMPS)/1_synth.hash
+	@mkdir -p $(LOGS)
+	SYNTH_DIR=$(BUILD) SYNTH_FILES="$(RTL_FILES)" yosys -c flow/synth/synth.tcl \
+	  > $(LOGS)/1_synth.log 2>&1 || { tail -n 30 $(LOGS)/1_synth.log; exit 1; }
+	@grep "^synth:" $(LOGS)/1_synth.log
+
+# Lane sizes over the accepted range of equalizer taps, in scratch folders
+TAPS ?= 8 9 10 11 12
+
+taps:
+	@test "$(LEVEL)" = rpo_lane || { echo "taps: LEVEL must be rpo_lane"; exit 1; }
+	@$(MAKE) --no-print-directory tech
+	@for taps in $(TAPS); do \
+	  dir=$(WORK)/taps_$$taps; mkdir -p $$dir; \
+	  SYNTH_DIR=$$dir SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMS="FIR_TAPS=$$taps" \
+	    yosys -c flow/synth/synth.tcl > $$dir/synth.log 2>&1 || { tail -n 30 $$dir/synth.log; exit 1; }; \
+	done
+	@for taps in $(TAPS); do \
+	  printf "FIR_TAPS %-3s %s\n" $$taps "$$(awk '/^cells +[0-9]/ {total=$$2} /without/ {logic=$$NF} END {print total " cells, " logic " without buffers and ties"}' $(WORK)/taps_$$taps/reports/synth_cells.rpt)"; \
+	done
+
+# ============================================================================
+# Back end
+# ============================================================================
+
+STAGES := 2_floorplan 3_pdn 4_place 5_cts 6_grt 7_route
+
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+place:     $(BUILD)/4_place.odb
+cts:       $(BUILD)/5_cts.odb
+grt:       $(BUILD)/6_grt.odb
+route:     $(BUILD)/7_route.odb
+finish:    $(BUILD)/6_final.odb
+
+$(STAMPS)/3_pdn.hash:   $(BUILD)/2_floorplan.odb
+$(STAMPS)/4_place.hash: $(BUILD)/3_pdn.odb
+$(STAMPS)/5_cts.hash:   $(BUILD)/4_place.odb
+$(STAMPS)/6_grt.hash:   $(BUILD)/5_cts.odb
+$(STAMPS)/7_route.hash: $(BUILD)/6_grt.odb
+$(STAMPS)/8_finish.hash: $(BUILD)/7_route.odb
+
+$(addprefix $(BUILD)/,$(addsuffix .odb,$(STAGES))): $(BUILD)/%.odb: $(STAMPS)/%.hash
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	openroad -exit -no_init -threads $(THREADS) flow/stages/$*.tcl \
+	  > $(LOGS)/$*.log 2>&1 || { tail -n 30 $(LOGS)/$*.log; exit 1; }
+	@test -f $@ || { echo "$*: no checkpoint $@"; exit 1; }
+
+$(BUILD)/6_final.odb: $(STAMPS)/8_finish.hash
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	openroad -exit -no_init -threads $(THREADS) flow/stages/8_finish.tcl \
+	  > $(LOGS)/8_finish.log 2>&1 || { tail -n 30 $(LOGS)/8_finish.log; exit 1; }
+
+# The lane's views for the top, from its latest checkpoint so far
+ABSTRACT_FROM ?= 4_place
+
+abstract: $(LANE_VIEWS)
+
+ifeq ($(LEVEL),rpo_lane)
+$(STAMPS)/abstract.hash: $(BUILD)/$(ABSTRACT_FROM).odb
+
+$(LANE_VIEWS) &: $(STAMPS)/abstract.hash
+	@mkdir -p $(LOGS)
+	ABSTRACT_FROM=$(ABSTRACT_FROM) openroad -exit -no_init -threads $(THREADS) flow/stages/abstract.tcl \
+	  > $(LOGS)/abstract.log 2>&1 || { tail -n 30 $(LOGS)/abstract.log; exit 1; }
+else
+$(LANE_VIEWS):
+	@echo "$@ is missing: run make LEVEL=rpo_lane abstract first"
+	@exit 1
+endif
+
+check-floorplan: $(BUILD)/4_place.odb
+	openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+# ============================================================================
+# Everything
+# ============================================================================
+
+# The lane goes first, because the top is placed around its abstract
+all:
+	$(MAKE) LEVEL=rpo_lane place abstract
+	$(MAKE) LEVEL=cerise_rpo place
+
+.DEFAULT_GOAL := all

@@ -1,0 +1,61 @@
+# ============================================================================
+# tech_procs.tcl : wire estimates and routing tracks for every stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Wire RC
+# ----------------------------------------------------------------------------
+
+# Mean R and C of the horizontal and of the vertical layers in the list
+proc direction_rc {layers} {
+  global layer_rc
+  set tech [ord::get_db_tech]
+  set options {}
+  foreach direction {HORIZONTAL VERTICAL} prefix {h v} {
+    set count 0
+    set resistance 0.0
+    set capacitance 0.0
+    foreach layer $layers {
+      if {[[$tech findLayer $layer] getDirection] ne $direction} continue
+      lassign $layer_rc($layer) layer_r layer_c
+      set resistance [expr {$resistance + $layer_r}]
+      set capacitance [expr {$capacitance + $layer_c}]
+      incr count
+    }
+    if {$count == 0} {
+      error "direction_rc: no $direction layer in $layers"
+    }
+    lappend options -${prefix}_resistance [expr {$resistance / $count}]
+    lappend options -${prefix}_capacitance [expr {$capacitance / $count}]
+  }
+  return $options
+}
+
+# Signal estimates average the level's routing layers, clock estimates the
+# layers named in rc_clock_layers.
+proc set_tech_rc {} {
+  global rc_layers layer_rc min_routing_layer max_routing_layer rc_clock_layers
+  foreach layer $rc_layers {
+    lassign $layer_rc($layer) resistance capacitance
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+
+  set first [lsearch -exact $rc_layers $min_routing_layer]
+  set last  [lsearch -exact $rc_layers $max_routing_layer]
+  if {$first < 0 || $last < $first} {
+    error "set_tech_rc: routing layers $min_routing_layer to $max_routing_layer are not in $rc_layers"
+  }
+  set_wire_rc -signal {*}[direction_rc [lrange $rc_layers $first $last]]
+  set_wire_rc -clock {*}[direction_rc $rc_clock_layers]
+}
+
+# ----------------------------------------------------------------------------
+# Tracks
+# ----------------------------------------------------------------------------
+
+proc make_tech_tracks {} {
+  global tech_tracks
+  foreach {layer pitch offset} $tech_tracks {
+    make_tracks $layer -x_offset $offset -x_pitch $pitch -y_offset $offset -y_pitch $pitch
+  }
+}
