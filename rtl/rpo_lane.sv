@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rpo_lane #(
-  parameter int FIR_TAPS = 10
+  parameter int FIR_TAPS = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

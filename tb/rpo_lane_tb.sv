@@ -862,7 +862,9 @@ module rpo_lane_tb;
     tset        = {random_word(), random_word()};
     tset[119:0] = '0;
     tset[9:0]   = 10'd256;
-    tset[119:100] = {10'h1ff, 10'h200};
+    for (int k = FIR_TAPS; k < 12; k++) begin
+      tset[10 * k +: 10] = k % 2 ? 10'h200 : 10'h1ff;
+    end
     for (int j = 0; j < 16; j++) begin
       tset[120 + 8 * j +: 8] = 8'(2 * target_level(0, j));
     end
@@ -1255,7 +1257,9 @@ module rpo_lane_tb;
     tsets[7]        = clean_tset();
     twin            = make_tset(1'b1);
     tsets[8]        = twin;
-    twin[119:100]   = ~twin[119:100];
+    for (int k = FIR_TAPS; k < 12; k++) begin
+      twin[10*k +: 10] = ~twin[10*k +: 10];
+    end
     twin[255:248]   = ~twin[255:248];
     tsets[9]        = twin;
     load_contents(256, 0, 0);

@@ -4,7 +4,7 @@
 
 package rpo_model_pkg;
 
-  localparam int FIR_TAPS = 10;
+  localparam int FIR_TAPS = 12;
 
   localparam int WINDOW_SAMPLES   = 4096;
   localparam int WINDOW_WORDS     = 196;
