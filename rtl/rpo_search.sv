@@ -89,8 +89,10 @@ module rpo_search
   logic        any_valid;
   logic        capture_clk;
   logic        capture_valid;
-  logic [31:0] capture_sqerr  [8];
+  logic [27:0] capture_sqerr  [8];
   logic [12:0] capture_lowrel [8];
+  logic        combine_clk;
+  logic        combine_valid;
   logic        column_clk;
   logic        column_valid;
   logic [34:0] column_key [4];
@@ -120,7 +122,7 @@ module rpo_search
   logic [25:0] centre;
   logic [25:0] steps;
   logic [31:0] centre_score;
-  logic [31:0] centre_sqerr;
+  logic [27:0] centre_sqerr;
   logic [12:0] centre_lowrel;
   logic        first;
   logic [7:0]  passes;
@@ -245,19 +247,29 @@ module rpo_search
     .gated_clk   (capture_clk)
   );
 
+  // The squared error is below 2^28, so the lanes' top four bits are not read
   always_ff @(posedge capture_clk) begin
-    capture_sqerr  <= score_sqerr;
-    capture_lowrel <= score_lowrel;
+    for (int n = 0; n < 8; n++) begin
+      capture_sqerr[n]  <= score_sqerr[n][27:0];
+      capture_lowrel[n] <= score_lowrel[n];
+    end
   end
 
   // ==========================================================================
   // Eight-way compare
   // ==========================================================================
 
+  rpo_clock_gate u_combine_gate (
+    .clk         (clk),
+    .enable      (capture_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (combine_clk)
+  );
+
   // Keys are {score, lane}, so the lower lane wins a tie at every level
   rpo_clock_gate u_column_gate (
     .clk         (clk),
-    .enable      (capture_valid || !rst_n),
+    .enable      (combine_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (column_clk)
   );
@@ -274,8 +286,13 @@ module rpo_search
       weight <= cfg_weight;
     end
 
-    assign upper_score = capture_sqerr[c] + (32'(capture_lowrel[c]) << weight);
-    assign lower_score = capture_sqerr[c+4] + (32'(capture_lowrel[c+4]) << weight);
+    // Scores are combined a cycle ahead of the compare, which the placed
+    // spine could not fit into one cycle with the add.
+    always_ff @(posedge combine_clk) begin
+      upper_score <= 32'(capture_sqerr[c]) + (32'(capture_lowrel[c]) << weight);
+      lower_score <= 32'(capture_sqerr[c+4]) + (32'(capture_lowrel[c+4]) << weight);
+    end
+
     assign upper_key   = {upper_score, 3'(c)};
     assign lower_key   = {lower_score, 3'(c + 4)};
 
@@ -319,12 +336,14 @@ module rpo_search
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
+      combine_valid <= 1'b0;
       column_valid  <= 1'b0;
       half_valid    <= 1'b0;
       best_valid    <= 1'b0;
     end else begin
       capture_valid <= any_valid;
-      column_valid  <= capture_valid;
+      combine_valid <= capture_valid;
+      column_valid  <= combine_valid;
       half_valid    <= column_valid;
       best_valid    <= half_valid;
     end
@@ -459,7 +478,7 @@ module rpo_search
   end
 
   assign result_score     = centre_score;
-  assign result_sqerr     = centre_sqerr;
+  assign result_sqerr     = 32'(centre_sqerr);
   assign result_lowrel    = centre_lowrel;
   assign result_point     = centre;
   assign result_passes    = passes;
