@@ -1,0 +1,132 @@
+# ============================================================================
+# cerise_rpo.tcl : flow settings of the top level
+# ============================================================================
+
+# ============================================================================
+# Technology
+# ============================================================================
+
+# Clock wires are estimated on M6 and M7, which carry the top's trunks
+set rc_clock_layers {M6 M7}
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The lanes are hardened and come in as black boxes
+set design_name      cerise_rpo
+set synth_blackboxes {rpo_lane}
+set synth_delay_ps   850
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set sdc_file   constraints/cerise_rpo_func.sdc
+set block_lefs {build/rpo_lane/rpo_lane.lef}
+array set block_libs {
+  slow    {build/rpo_lane/rpo_lane_slow.lib}
+  fast    {build/rpo_lane/rpo_lane_fast.lib}
+  typical {build/rpo_lane/rpo_lane_typical.lib}
+}
+
+# Two rows of four lanes around the spine, derived in the floorplan
+# document. Lane origins sit on the M5 track pitch in x.
+set lane_size    {98.496 99.360}
+set lane_margin  {6.048 5.940}
+set lane_channel 11.952
+set lane_spine   11.880
+lassign $lane_size lane_width lane_height
+lassign $lane_margin margin_x margin_y
+set die_width  [format %.3f [expr {2 * $margin_x + 4 * $lane_width + 3 * $lane_channel}]]
+set die_height [format %.3f [expr {2 * $margin_y + 2 * $lane_height + $lane_spine}]]
+set die_area   [list 0 0 $die_width $die_height]
+set core_area  [list 0.432 0.540 [format %.3f [expr {$die_width - 0.432}]] [format %.3f [expr {$die_height - 0.540}]]]
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Column c holds lane c below the spine and lane c+4, mirrored about x, above
+set macro_places {}
+for {set column 0} {$column < 4} {incr column} {
+  set x [format %.3f [expr {$margin_x + $column * ($lane_width + $lane_channel)}]]
+  set upper_y [format %.3f [expr {$margin_y + $lane_height + $lane_spine}]]
+  lappend macro_places u_lane$column [list $x $margin_y] R0
+  lappend macro_places u_lane[expr {$column + 4}] [list $x $upper_y] MX
+}
+set macro_halo          0.54
+set pin_keepout_masters {}
+set pin_keepout_width   0.0
+
+# clk and rst_n straddle the middle of the south edge, and the APB and test
+# pins stand on M4 tracks beside the spine
+set pin_length  0.192
+set south_pitch 0.480
+set spine_y     [format %.3f [expr {$die_height / 2.0}]]
+set pin_groups [list \
+  [list edge south layer M5 pitch $south_pitch anchor [list clk [format %.3f [expr {($die_width - $south_pitch) / 2.0}]]] \
+    ports {@flow/pins/cerise_rpo_south.pins}] \
+  [list edge west layer M4 span [list [format %.3f [expr {$spine_y - 7.92}]] [format %.3f [expr {$spine_y + 7.92}]]] \
+    ports {pclk presetn apb_addr apb_sel apb_enable apb_write apb_wdata apb_rdata apb_ready apb_slverr}] \
+  [list edge east layer M4 span [list [format %.3f [expr {$spine_y - 6.82}]] [format %.3f [expr {$spine_y + 6.82}]]] \
+    ports {scan_en test_mode scan_in scan_out}]]
+
+set tap_distance 25
+
+set scan_enable_port scan_en
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# Bumps alternate VDD and VSS in a checkerboard. Columns stand a fifth of the
+# lane pitch apart from the centre of the first sample-bank strip, so that one
+# lies on every bank, which gives each rail 44.2 um in x and 50 um in y.
+set bump_first [list [format %.3f [expr {$margin_x + 0.432 + 16.72 / 2.0}]] 12.320]
+set bump_pitch [list [format %.4f [expr {($lane_width + $lane_channel) / 5.0}]] 25.0]
+set bump_count {19 9}
+set bump_pad   16.0
+
+set pdn_pin_layers  {}
+set pdn_rail_layers {M1 M2}
+set pdn_rail_width  0.018
+
+# M5 serves the top's own rows, and M6 and M7 land on the lanes' M5 straps.
+# At a pitch of 7.52 um every pad covers one or two M9 straps of its net.
+set pdn_straps {
+  {layer M5 width 0.120 spacing 0.072 pitch 10.8 offset 2.436}
+  {layer M6 width 0.544 spacing 0.512 pitch 10.8 offset 1.0}
+  {layer M7 width 0.544 spacing 0.512 pitch 10.8 offset 1.0}
+  {layer M8 width 1.600 spacing 2.400 pitch 8.00 offset 1.0}
+  {layer M9 width 1.600 spacing 2.160 pitch 7.52 offset 1.0}
+}
+
+# Via pitches keep the deck's cut spacing above M6
+set pdn_connects {
+  {layers {M1 M2}}
+  {layers {M2 M5}}
+  {layers {M5 M6}}
+  {layers {M6 M7} cut_pitch 0.078}
+  {layers {M7 M8}}
+  {layers {M8 M9} cut_pitch 0.114}
+}
+set pdn_macro_grids {
+  {cells {rpo_lane} halo {0 0 0 0} connects {{layers {M5 M6}}}}
+}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density    0.60
+set place_padding    0
+set place_wns_target -59.0
+set slvt_pattern     *_ASAP7_75t_SL
+
+# The lanes' chains 0 to 31 pass through the top in the RTL
+set scan_chains {
+  {scan_in[32] scan_out[32] clk}
+  {scan_in[33] scan_out[33] clk}
+  {scan_in[34] scan_out[34] pclk}
+}
+set scan_row_band          2.16
+set scan_sync_first_stages {*sync.stage1*}

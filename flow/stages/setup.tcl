@@ -1,0 +1,123 @@
+# ============================================================================
+# setup.tcl : common session set-up for the back-end stages
+# ============================================================================
+
+if {![info exists ::env(LEVEL)]} {
+  error "LEVEL is not set (rpo_lane or cerise_rpo)"
+}
+set level $::env(LEVEL)
+set build_dir build/$level
+file mkdir $build_dir/reports
+
+source build/tech/tech.tcl
+source flow/settings/$level.tcl
+
+set_thread_count 4
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+proc read_physical_views {} {
+  global tech_lef cell_lefs macro_lefs block_lefs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
+    read_lef $lef
+  }
+}
+
+# One corner per session, so that every view and report is that corner's
+proc read_timing_views {corner} {
+  global lib_files block_libs
+  foreach lib [concat $lib_files($corner) $block_libs($corner)] {
+    read_liberty $lib
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Checkpoints
+# ----------------------------------------------------------------------------
+
+proc open_checkpoint {stage} {
+  global build_dir
+  read_timing_views slow
+  read_db $build_dir/$stage.odb
+  set_tech_rc
+}
+
+# A stage removes its own checkpoint first, so that a failed run leaves none
+proc begin_stage {stage} {
+  global build_dir
+  file delete -force $build_dir/$stage.odb
+}
+
+proc write_checkpoint {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  puts "checkpoint $build_dir/$stage.odb"
+}
+
+# ----------------------------------------------------------------------------
+# Areas
+# ----------------------------------------------------------------------------
+
+# Standard cells of the netlist and its repairs, without macros and taps
+proc cell_area_um2 {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+      continue
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+  return $area
+}
+
+# Rows remain only where no macro or halo is
+proc row_area_um2 {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set area [expr {$area + [$box dx] * [$box dy] / double($dbu) / $dbu}]
+  }
+  return $area
+}
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+# Split buses reach the database as escaped names (bus\[3\])
+proc find_port {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  return $bterm
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Warnings from read_sdc are fatal, because a constraint that matches nothing
+# is a constraint that is silently missing.
+proc read_constraints {} {
+  global sdc_file
+  utl::teeStringBegin
+  read_sdc $sdc_file
+  set log [utl::teeStringEnd]
+  set warnings [regexp -all -line {^\[WARNING} $log]
+  if {$warnings > 0} {
+    error "$sdc_file: $warnings warnings while reading"
+  }
+}
