@@ -52,6 +52,7 @@
   "bench": {
     "top": "cerise_rpo_tb",
     "files": [
+      "tb/models/ICGx1_ASAP7_75t_L.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram7_64x256.sv",
       "tb/rpo_model_pkg.sv",
@@ -59,10 +60,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 35,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=review",
+      "+test=second_review",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=reset_sweep",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/rpo_model_pkg.sv",
