@@ -337,4 +337,40 @@ There are two modes. In ``func`` the case analysis holds ``scan_en`` and
 7 Physical plan
 ===============
 
-This section is completed from the first synthesis and placement runs.
+7.1 Sizes
+---------
+
+The equalizer has 12 taps. The first synthesis gave 23,140, 23,588, 24,019,
+24,356 and 24,893 logic cells (buffers and ties aside) for 8 to 12 taps, so 12
+taps come nearest the lane's estimate of 25,000 cells. The top's own logic is
+11,742 cells, against an estimate of 16,000. Throughput does not depend on the
+tap count.
+
+7.2 Floorplan
+-------------
+
+The die is about 2:1 with the long side south. The lanes stand in two rows of
+four, and the upper row is mirrored about the x axis so that every lane's pins
+face a horizontal spine through the middle of the die. Column c holds lanes c
+(lower row) and c + 4 (upper row), because the replay gather and the score
+compare pair those lanes first. The spine and the three vertical channels are
+at most 12 um wide. The lane outline is sized so that the standard-cell area
+after the scan-flop swap, before any buffering, fills 52% of the rows that are
+free of macros and halos. The derivation of both outlines, the pin plan, the
+power grid with its bump pads and the scan chains are given in the Cerise-RPO
+floorplan document.
+
+7.3 Power grid and IR drop
+--------------------------
+
+The 2% static drop limit is shared as 0.4% for a lane and 1.6% for the top,
+because the drops of the two levels add. Each bump is given to sign-off as its
+16 um pad, with feed points on the M9 straps under the pad, because a single
+point for each bump reads about twice the drop.
+
+7.4 Technology set-up
+---------------------
+
+The cell lists, the per-layer R and C used before routing and the setup
+margins of placement, clock tree and global routing are derived in the
+Cerise-RPO technology and synthesis document.
