@@ -12,6 +12,11 @@ read_constraints
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Synthesis buffers fanouts as chains that know nothing of distance (a
+# quasi-static search weight crossed the top's spine through 14 of them), so
+# they go before placement and repair_design buffers by location.
+remove_buffers
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
@@ -31,6 +36,7 @@ source flow/stages/scan_stitch.tcl
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin_place_ps
 
 # ----------------------------------------------------------------------------
 # Detailed placement
