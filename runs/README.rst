@@ -1,0 +1,105 @@
+.. ============================================================================
+.. README.rst : table of flow runs and their records
+.. ============================================================================
+
+==================
+Cerise-RPO runs
+==================
+
+Every run that decided something is listed below, with its record. All
+timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
+uncertainty, on placement parasitics (no clock tree, ideal clocks). Hold,
+overflow and DRC are not measured before routing, so they are blank. A commit
+marked "tree" ran on the working tree just before that commit, which holds
+the same sources.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 8 14 12 12 10 10 8 8 8 14
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+   * - 01
+     - tree 232e178
+     - rpo_lane
+     - placement
+     - +105.4
+     - 0
+     -
+     -
+     -
+     - 25,961 (10 taps)
+   * - 02
+     - tree 6b6c8f5
+     - rpo_lane
+     - placement
+     - +111.9
+     - 0
+     -
+     -
+     -
+     - 26,843 (12 taps)
+   * - 03
+     - tree 40b1bef
+     - cerise_rpo
+     - placement (failed)
+     - -835.7
+     - -108,814
+     -
+     -
+     -
+     - 13,177
+   * - 04
+     - 40b1bef
+     - cerise_rpo
+     - placement
+     - -383.3
+     - -25,285
+     -
+     -
+     -
+     - 13,066
+   * - 05
+     - tree 215411c
+     - cerise_rpo
+     - placement
+     - +72.3
+     - 0
+     -
+     -
+     -
+     - 12,901
+   * - 06
+     - 215411c
+     - rpo_lane
+     - placement
+     - +64.9
+     - 0
+     -
+     -
+     -
+     - 25,841
+   * - 07
+     - 215411c
+     - cerise_rpo
+     - placement
+     - +72.3
+     - 0
+     -
+     -
+     -
+     - 12,899
+
+Records:
+
+* ``01_lane_taps.rst``: the lane's first placement and the tap count.
+* ``02_top_timing.rst``: the top's first placements, from -836 ps to met.
+* ``03_top_bench.rst``: the top testbench's first failures on the load path.
