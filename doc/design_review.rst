@@ -19,10 +19,13 @@ simulation or a tool run.
 The fix of every functional case is carried by the Cerise-RPO specification or
 the Cerise-RPO interface, and the table gives the section that carries it as
 the design now stands. Where a later fix replaced an earlier one, the later
-form is given. The physical fixes of R10 to R12 are to be written into the
-physical plan (Cerise-RPO specification, section 7) when it is completed from
-the first runs. Each row names the test or run that is to cover its case. None
-of them has been run yet, so every row is marked planned.
+form is given. The physical fixes of R10 to R12 are carried by the physical
+plan (Cerise-RPO specification, section 7). Each row names the test or run
+that covers its case. A row marked passing has its test in place and passing
+at commit 215411c (the top testbench's named runs, the lane testbench, or the
+floorplan check on the placed lane). A row marked planned waits for a run that
+has not been made: IR drop needs the routed top, and the spine's congestion
+needs the top's global route.
 
 2 Findings
 ==========
@@ -34,7 +37,7 @@ The cases, their severity, their fixes and their coverage are listed below.
    +------+----------------------------------------+----------+--------------------------------------------+------------------------------+---------+
    | No.  | Failing case                           | Severity | Fix as the design stands                   | Covered by                   | Status  |
    +======+========================================+==========+============================================+==============================+=========+
-   | R1   | Scaling was applied to the             | high     | Scaling multiplies the equalizer output    | ``+test=review``, a search   | planned |
+   | R1   | Scaling was applied to the             | high     | Scaling multiplies the equalizer output    | ``+test=review``, a search   | passing |
    |      | reliabilities alone. From centre scale |          | ahead of the branch metrics and the error, | whose best scale lies inside |         |
    |      | 4 with step 4, lane 6 (scale 8) made   |          | and the threshold is unscaled. The score   | the range and must end there |         |
    |      | the same decisions and squared error   |          | adds the low-reliability count, shifted by |                              |         |
@@ -43,7 +46,7 @@ The cases, their severity, their fixes and their coverage are listed below.
    |      | and the search always drove the scale  |          |                                            |                              |         |
    |      | to the top of its range.               |          |                                            |                              |         |
    +------+----------------------------------------+----------+--------------------------------------------+------------------------------+---------+
-   | R2   | A pass began with the delay line, path | medium   | The delay line and the path metrics are    | ``+test=review``, one point  | planned |
+   | R2   | A pass began with the delay line, path | medium   | The delay line and the path metrics are    | ``+test=review``, one point  | passing |
    |      | metrics and survivors left by the      |          | cleared at the start of each pass, the     | in two lanes after different |         |
    |      | previous pass, so one point scored     |          | initial survivors never reach the output,  | earlier points, equal scores |         |
    |      | differently by lane and by pass. The   |          | and the rest of the last window word is    | required. Lane testbench.    |         |
@@ -52,13 +55,13 @@ The cases, their severity, their fixes and their coverage are listed below.
    |      |                                        |          | 3.2, 3.5, 3.6 and 5. Interface, section    |                              |         |
    |      |                                        |          | 6.3.                                       |                              |         |
    +------+----------------------------------------+----------+--------------------------------------------+------------------------------+---------+
-   | R3   | The first words of the next pass are   | medium   | The first pass of a search fetches its own | ``+test=review``, two        | planned |
+   | R3   | The first words of the next pass are   | medium   | The first pass of a search fetches its own | ``+test=review``, two        | passing |
    |      | broadcast during the flush, before the |          | first words after START, and the unpack    | searches back to back on     |         |
    |      | search is known to end. A following    |          | buffers are held empty while no search     | different sectors and        |         |
    |      | search on a new sector or window       |          | runs. Specification, section 5. Interface, | windows                      |         |
    |      | started with up to 21 stale samples.   |          | section 6.3.                               |                              |         |
    +------+----------------------------------------+----------+--------------------------------------------+------------------------------+---------+
-   | R4   | No port marks a pass boundary, so the  | medium   | A pass has no data-dependent timing. The   | ``+test=workload`` and its   | planned |
+   | R4   | No port marks a pass boundary, so the  | medium   | A pass has no data-dependent timing. The   | ``+test=workload`` and its   | passing |
    |      | window interval and the turnaround     |          | workload runs one search with NOSTOP set   | figure lines. Lane testbench |         |
    |      | could not be measured without looking  |          | to pass limits P and P + k and derives     |                              |         |
    |      | inside the design.                     |          | ``window_cycles`` and                      |                              |         |
@@ -68,7 +71,7 @@ The cases, their severity, their fixes and their coverage are listed below.
    |      |                                        |          | lane ports. Specification, section 5.      |                              |         |
    |      |                                        |          | Interface, section 6.3.                    |                              |         |
    +------+----------------------------------------+----------+--------------------------------------------+------------------------------+---------+
-   | R5   | A reset of one domain alone broke the  | high     | Each domain's reset reaches the other      | ``+test=reset_core``,        | planned |
+   | R5   | A reset of one domain alone broke the  | high     | Each domain's reset reaches the other      | ``+test=reset_core``,        | passing |
    |      | toggle handshakes. After ``presetn``   |          | through a synchronizer, and both ends of   | ``+test=reset_apb``,         |         |
    |      | alone the request toggle was 0 while   |          | the handshake are cleared while either     | ``+test=reset_both``,        |         |
    |      | the core's copy was 1, so the core saw |          | reset is asserted. An access that needs    | ``+test=reset_sweep``        |         |
@@ -78,7 +81,7 @@ The cases, their severity, their fixes and their coverage are listed below.
    |      | last command.                          |          | Specification, section 6.2. Interface,     |                              |         |
    |      |                                        |          | sections 3.1 and 8.                        |                              |         |
    +------+----------------------------------------+----------+--------------------------------------------+------------------------------+---------+
-   | R6   | A TSET_COMMIT issued right after START | high     | The core decides START and copies the      | ``+test=review``, START      | planned |
+   | R6   | A TSET_COMMIT issued right after START | high     | The core decides START and copies the      | ``+test=review``, START      | passing |
    |      | completed before the synchronized busy |          | configuration when it accepts. The START   | followed at once by          |         |
    |      | flag reached pclk. It was accepted and |          | transfer completes only after that answer, | TSET_COMMIT and by a STATUS  |         |
    |      | wrote the target-set SRAM during the   |          | so the core refuses a TSET_COMMIT that     | read                         |         |
@@ -86,19 +89,19 @@ The cases, their severity, their fixes and their coverage are listed below.
    |      |                                        |          | removed (S2). Specification, section 4.3.  |                              |         |
    |      |                                        |          | Interface, sections 3.1, 3.3 and 7.        |                              |         |
    +------+----------------------------------------+----------+--------------------------------------------+------------------------------+---------+
-   | R7   | START was accepted during an open      | medium   | START gets PSLVERR from the first accepted | ``+test=review``, START in   | planned |
+   | R7   | START was accepted during an open      | medium   | START gets PSLVERR from the first accepted | ``+test=review``, START in   | passing |
    |      | load. With sector B half loaded, the   |          | beat until the word holding the last       | mid-load and a STATUS read   |         |
    |      | search ran over a mix of two sectors   |          | sample is written, and STATUS.LOAD shows   | during a load                |         |
    |      | and its result was taken as sector     |          | the open load. Interface, sections 3.2,    |                              |         |
    |      | A's.                                   |          | 3.3, 4 and 7.                              |                              |         |
    +------+----------------------------------------+----------+--------------------------------------------+------------------------------+---------+
-   | R8   | With ``res_ready`` held low, a new     | medium   | ``smp_ready`` stays low and START is       | ``+test=review``, a result   | planned |
+   | R8   | With ``res_ready`` held low, a new     | medium   | ``smp_ready`` stays low and START is       | ``+test=review``, a result   | passing |
    |      | sector was loaded and a second search  |          | refused until the result has been taken. A | held for longer than a       |         |
    |      | ended while the first result still     |          | core reset drops a waiting result.         | search, then a second        |         |
    |      | waited, so the first result was        |          | Interface, sections 3.3, 4, 5, 7 and 8.    | search. ``+test=reset_core`` |         |
    |      | overwritten.                           |          |                                            |                              |         |
    +------+----------------------------------------+----------+--------------------------------------------+------------------------------+---------+
-   | R9   | The start point was never scored. From | medium   | In the first pass lane 7 evaluates the     | ``+test=review``, a search   | planned |
+   | R9   | The start point was never scored. From | medium   | In the first pass lane 7 evaluates the     | ``+test=review``, a search   | passing |
    |      | gain 250 with step 16, pass 1 always   |          | centre itself, and its score is the        | that starts at its optimum   |         |
    |      | moved to the clamped gain 255, and the |          | centre's score. Specification, sections    | and must report it, and one  |         |
    |      | search could end worse than where it   |          | 4.1 and 4.2.                               | that starts near a range     |         |
@@ -109,16 +112,18 @@ The cases, their severity, their fixes and their coverage are listed below.
    |      | drawing at least 3.0 mW gave at least  |          | bank strips, and the drop is split 0.4% to | sources, run record under    |         |
    |      | 2.0% IR drop in the top alone.         |          | the lane and 1.6% to the top, as in the    | ``runs/``                    |         |
    |      |                                        |          | sign-off limits. The source model and the  |                              |         |
-   |      |                                        |          | bump layout are still to be written into   |                              |         |
-   |      |                                        |          | the physical plan (specification, section  |                              |         |
-   |      |                                        |          | 7).                                        |                              |         |
+   |      |                                        |          | bump layout are in the Cerise-RPO          |                              |         |
+   |      |                                        |          | floorplan and power grid document, section |                              |         |
+   |      |                                        |          | 4.3, and the split in the specification,   |                              |         |
+   |      |                                        |          | section 7.3.                               |                              |         |
    +------+----------------------------------------+----------+--------------------------------------------+------------------------------+---------+
-   | R11  | The lane outline was sized before the  | medium   | Starting utilization is measured after the | ``scripts/check_floorplan``  | planned |
+   | R11  | The lane outline was sized before the  | medium   | Starting utilization is measured after the | ``scripts/check_floorplan``  | passing |
    |      | scan swap. A 95 um lane reached 57%    |          | scan swap and before buffering, and the    | in CI, which measures        |         |
    |      | utilization after the swap to SDFH     |          | outline is sized from it (lane about 99    | utilization after the scan   |         |
-   |      | flops and 59% with the 2,000 SRAM hold |          | um, die about 445 x 222 um). The sizes are | swap                         |         |
-   |      | buffers.                               |          | still to be written into the physical plan |                              |         |
-   |      |                                        |          | (specification, section 7).                |                              |         |
+   |      | flops and 59% with the 2,000 SRAM hold |          | um, die about 445 x 222 um). The lane      | swap                         |         |
+   |      | buffers.                               |          | outline is derived in the Cerise-RPO       |                              |         |
+   |      |                                        |          | floorplan and power grid document, section |                              |         |
+   |      |                                        |          | 2.                                         |                              |         |
    +------+----------------------------------------+----------+--------------------------------------------+------------------------------+---------+
    | R12  | The 12 um spine could not carry its    | medium   | The centre and the steps are broadcast     | Global-route overflow and    | planned |
    |      | traffic. At the cut between a lane     |          | once and each lane forms its own point     | congestion map of the top at |         |
@@ -126,11 +131,11 @@ The cases, their severity, their fixes and their coverage are listed below.
    |      | signals (eight points, the score       |          | 4.1, and interface, sections 6.1 and 6.3). | route                        |         |
    |      | gather, scan and others) met 437       |          | The APB register file is placed at the     |                              |         |
    |      | tracks on M4 and M6, before the        |          | centre and M6 over the lane rows is kept   |                              |         |
-   |      | target-set staging from the west end   |          | for spine traffic, which the physical plan |                              |         |
-   |      | was counted.                           |          | (specification, section 7) is still to     |                              |         |
-   |      |                                        |          | carry.                                     |                              |         |
+   |      | target-set staging from the west end   |          | for spine traffic, as the specification,   |                              |         |
+   |      | was counted.                           |          | section 7.2, and the floorplan document,   |                              |         |
+   |      |                                        |          | section 4, give it.                        |                              |         |
    +------+----------------------------------------+----------+--------------------------------------------+------------------------------+---------+
-   | S1   | START crossed to the core in two or    | high     | The core decides START itself after        | ``+test=second_review``      | planned |
+   | S1   | START crossed to the core in two or    | high     | The core decides START itself after        | ``+test=second_review``      | passing |
    |      | three clk cycles, during which the     |          | holding ``smp_ready`` low for one cycle. A |                              |         |
    |      | first beat of a load could be          |          | beat accepted in that cycle opens the      |                              |         |
    |      | accepted. The search then ran over a   |          | load, and START gets PSLVERR. Interface,   |                              |         |
@@ -138,7 +143,7 @@ The cases, their severity, their fixes and their coverage are listed below.
    |      | dropped and the busy flag never        |          |                                            |                              |         |
    |      | cleared.                               |          |                                            |                              |         |
    +------+----------------------------------------+----------+--------------------------------------------+------------------------------+---------+
-   | S2   | A reset of one domain alone left the   | high     | The APB side keeps no busy flag. An access | ``+test=reset_core``,        | planned |
+   | S2   | A reset of one domain alone left the   | high     | The APB side keeps no busy flag. An access | ``+test=reset_core``,        | passing |
    |      | busy flag of the APB side wrong. After |          | that needs the core asks the core, which   | ``+test=reset_apb``,         |         |
    |      | ``rst_n`` alone it stayed set and      |          | accepts or refuses from its own state.     | ``+test=reset_sweep``        |         |
    |      | START was refused until ``presetn``.   |          | This replaces the busy flag of the first   |                              |         |
@@ -147,7 +152,7 @@ The cases, their severity, their fixes and their coverage are listed below.
    |      | configuration write or a new START was |          |                                            |                              |         |
    |      | accepted mid-search.                   |          |                                            |                              |         |
    +------+----------------------------------------+----------+--------------------------------------------+------------------------------+---------+
-   | S3   | With all steps at 1, lane 7 scored the | medium   | After a first pass in which nothing beats  | ``+test=second_review``      | planned |
+   | S3   | With all steps at 1, lane 7 scored the | medium   | After a first pass in which nothing beats  | ``+test=second_review``      | passing |
    |      | start point in the first pass instead  |          | the start point, a pass over all eight     |                              |         |
    |      | of scale - 1. When the start point     |          | neighbours runs with unchanged steps       |                              |         |
    |      | won, nothing improved and all steps    |          | before any halving or end. Specification,  |                              |         |
