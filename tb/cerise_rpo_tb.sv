@@ -1730,6 +1730,14 @@ module cerise_rpo_tb;
       search_checked(2000, point_of(36, 0, 18, 36), point_of(8, 2, 1, 4),
                      search_word(2, 4, 1'b0, 24), "wrapping window", result);
 
+      // Bank 6 alone, and a threshold above the saturated reliability's low bits
+      search_checked(1600, point_of(32, 0, 20, 40), point_of(4, 2, 1, 4),
+                     search_word(2, 1, 1'b0, 240), "window in bank 6", result);
+
+      // PASSES = 0 runs one pass
+      search_checked(1700, point_of(40, -2, 21, 36), point_of(8, 2, 1, 4),
+                     search_word(0, 2, 1'b0, 20), "pass limit 0", result);
+
       // START and STATUS in the middle of a load, TSET_COMMIT alongside it
       note("review: accesses during a load");
       make_channel(256 * BEAT_SAMPLES, 5, 2, 0, samples);
