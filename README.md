@@ -90,3 +90,5 @@ levels.
 * `doc/floorplan.rst`: outlines, pins, power grid, bumps and scan.
 * `doc/technology.rst`: the cell lists, per-layer R and C, margins, synthesis
   and constraints.
+* `doc/integration.rst`: clocks, resets, port budgets, pins, power and
+  hand-off views for the SoC.
