@@ -172,3 +172,21 @@ all:
 	$(MAKE) LEVEL=cerise_rpo place
 
 .DEFAULT_GOAL := all
+
+# ============================================================================
+# Scan and reset checks
+# ============================================================================
+
+.PHONY: check-scan check-reset-x check-cases
+
+# The top's check also reads the lane's LEF for its lane stubs
+check-scan: $(BUILD)/4_place.odb $(BLOCK_VIEWS)
+	python3 scripts/check_scan_shift.py $(LEVEL)
+
+check-reset-x:
+	python3 scripts/check_reset_x.py
+
+check-cases:
+	bash tests/cases/check_floorplan_bad.sh
+	bash tests/cases/check_scan_shift_bad.sh
+	bash tests/cases/check_reset_x_bad.sh

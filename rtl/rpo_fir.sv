@@ -24,6 +24,7 @@ module rpo_fir #(
   logic                           line_clk;
   logic                           pipe_clk;
 
+  logic [7:0]                     line    [FIR_TAPS-1];
   logic [7:0]                     history [FIR_TAPS];
   logic signed [PRODUCT_BITS-1:0] product [FIR_TAPS];
   logic signed [SUM_BITS-1:0]     first_half;
@@ -59,12 +60,18 @@ module rpo_fir #(
   // Delay line
   // ==========================================================================
 
-  // Entry 0 is the incoming sample and has no register of its own.
-  assign history[0] = sample;
-
   always_ff @(posedge line_clk) begin
+    line[0] <= clear ? 8'd0 : sample;
+    for (int k = 1; k < FIR_TAPS - 1; k++) begin
+      line[k] <= clear ? 8'd0 : line[k-1];
+    end
+  end
+
+  // Tap 0 is the incoming sample and has no register of its own
+  always_comb begin
+    history[0] = sample;
     for (int k = 1; k < FIR_TAPS; k++) begin
-      history[k] <= clear ? 8'd0 : history[k-1];
+      history[k] = line[k-1];
     end
   end
 

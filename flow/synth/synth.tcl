@@ -70,8 +70,10 @@ yosys dfflibmap -liberty $flop_lib {*}$dont_use_options
 yosys opt -fast
 
 # ABC keeps its merged library in a cache under TMPDIR for every later run,
-# a broken merge too, so every run starts a private one.
-set abc_tmp [file normalize $out_dir/tmp]
+# a broken merge too, so every run starts a private one. It must be short:
+# ABC hangs on a TMPDIR of 45 characters or more when TERM is unset, as it is
+# in CI, where the checkout lies deep under another folder.
+set abc_tmp /tmp/cerise-abc-[pid]
 file delete -force $abc_tmp
 file mkdir $abc_tmp
 set ::env(TMPDIR) $abc_tmp

@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_reset_x.py : four-state reset check of the RTL outputs
+# ============================================================================
+
+import argparse
+import glob
+import json
+import os
+import re
+import subprocess
+import sys
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+LEVELS = {
+    "cerise_rpo": {"bench": "scripts/reset_x_top_tb.sv", "top": "reset_x_top_tb",
+                   "outputs": ["smp_ready", "res_valid", "res_data", "apb_ready", "apb_slverr", "apb_rdata"],
+                   "periods": {"clk": "CLK_PERIOD", "pclk": "PCLK_PERIOD"}},
+    "rpo_lane": {"bench": "scripts/reset_x_lane_tb.sv", "top": "reset_x_lane_tb",
+                 "outputs": ["bank_rvalid", "score_valid", "bank_rdata", "score_sqerr", "score_lowrel"],
+                 "periods": {"clk": "CLK_PERIOD"}},
+}
+MODELS      = ["tb/models/ICGx1_ASAP7_75t_L.sv", "tb/models/fakeram_256x128.sv", "tb/models/fakeram7_64x256.sv"]
+BLACK_BOXES = ["ICGx1_ASAP7_75t_L", "fakeram_256x128", "fakeram7_64x256"]
+
+passed = 0
+failed = 0
+
+
+def result(ok, name, detail):
+    global passed, failed
+    if ok:
+        passed += 1
+        print(f"PASS {name}: {detail}", flush=True)
+    else:
+        failed += 1
+        print(f"FAIL {name}: {detail}", flush=True)
+
+
+def run(command, log_path, timeout):
+    with open(log_path, "w") as log:
+        try:
+            completed = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return f"timed out after {timeout} s (log {log_path})"
+        except OSError as error:
+            return f"cannot start {command[0]}: {error}"
+    if completed.returncode != 0:
+        return f"exit {completed.returncode} (log {log_path})"
+    return ""
+
+
+# Icarus prints each unsupported construct once per instance
+def compile_errors(log_path):
+    errors = []
+    with open(log_path) as log:
+        for line in log:
+            line = line.rstrip()
+            if re.search(r":\s*(error|internal error)\b", line) and line not in errors:
+                errors.append(line)
+    return errors
+
+
+# ============================================================================
+# One level
+# ============================================================================
+
+def check_level(level, replacements, work_dir, timeout):
+    setup = LEVELS[level]
+    with open(f"designs/{level}.json") as design_file:
+        design = json.load(design_file)
+    files = [replacements.get(path, path) for path in design["files"]]
+    missing = [path for path in files + MODELS + [setup["bench"]] if not os.path.isfile(path)]
+    if missing:
+        result(False, f"{level} inputs", "missing " + ", ".join(missing))
+        return
+    for original in replacements:
+        if original not in design["files"]:
+            result(False, f"{level} inputs", f"{original} is not an RTL file of {level}")
+            return
+
+    parameters = []
+    for clock in design["clocks"]:
+        if clock["port"] in setup["periods"]:
+            parameters.append(f"-P{setup['top']}.{setup['periods'][clock['port']]}={clock['period_ns']}")
+    if len(parameters) != len(setup["periods"]):
+        result(False, f"{level} inputs", f"clock periods not found in designs/{level}.json")
+        return
+
+    os.makedirs(work_dir, exist_ok=True)
+    for stale in glob.glob(f"{work_dir}/{level}_*"):
+        os.remove(stale)
+    sources = [setup["bench"]] + files + MODELS
+
+    # RTL as written
+    image = f"{work_dir}/{level}_rtl.vvp"
+    compile_log = f"{work_dir}/{level}_rtl_compile.log"
+    problem = run(["iverilog", "-g2012", "-gno-specify", "-o", image, "-s", setup["top"]]
+                  + parameters + sources, compile_log, timeout)
+    label = "RTL"
+    if problem:
+        errors = compile_errors(compile_log)
+        detail = " | ".join(errors) if errors else problem
+        result(False, f"{level} rtl_compile", f"iverilog -g2012 rejects the RTL: {detail}")
+
+        # Icarus then runs the RTL as Yosys elaborates it, with no
+        # optimization. Branches become ?: there, so an unknown select
+        # gives an unknown result instead of taking the else branch.
+        label = "elaborated RTL"
+        elaborated = f"{work_dir}/{level}_elaborated.v"
+        options = ["--top", level, "--no-implicit-memories"]
+        for module in BLACK_BOXES:
+            options += ["--blackboxed-module", module]
+        script = (f"read_slang {' '.join(options)} {' '.join(files + MODELS)}; "
+                  f"hierarchy -check -top {level}; proc; bwmuxmap; bmuxmap; demuxmap; "
+                  f"write_verilog -noattr {elaborated}")
+        problem = run(["yosys", "-q", "-p", script], f"{work_dir}/{level}_elaborate.log", timeout)
+        if problem or not os.path.isfile(elaborated):
+            result(False, f"{level} elaborate", f"yosys: {problem or 'no netlist'}")
+            return
+        result(True, f"{level} elaborate", f"yosys read_slang and proc wrote {elaborated}")
+
+        image = f"{work_dir}/{level}_elaborated.vvp"
+        compile_log = f"{work_dir}/{level}_elaborated_compile.log"
+        problem = run(["iverilog", "-g2012", "-gno-specify", "-o", image, "-s", setup["top"]]
+                      + parameters + [setup["bench"], elaborated] + MODELS, compile_log, timeout)
+        if problem:
+            errors = compile_errors(compile_log)
+            result(False, f"{level} compile", " | ".join(errors) if errors else problem)
+            return
+    result(True, f"{level} compile", f"iverilog -g2012 on the {label}")
+
+    # Reset and watch
+    simulation_log = f"{work_dir}/{level}_{'rtl' if label == 'RTL' else 'elaborated'}.log"
+    problem = run(["vvp", "-n", image], simulation_log, timeout)
+    with open(simulation_log) as log:
+        lines = log.read().splitlines()
+    if problem or "XCHECK DONE" not in lines:
+        result(False, f"{level} simulation", problem or f"no end of run in {simulation_log}")
+        return
+    counts = {}
+    for line in lines:
+        match = re.match(r"^XCHECK (\w+) samples (\d+) unknown (\d+) nonzero (\d+) first_ns (-?[\d.]+)$", line)
+        if match:
+            counts[match.group(1)] = (int(match.group(2)), int(match.group(3)), int(match.group(4)),
+                                      float(match.group(5)))
+        elif line.startswith("XCHECK") and line != "XCHECK DONE":
+            result(False, f"{level} simulation", f"unparsed line: {line}")
+            return
+    for output in setup["outputs"]:
+        name = f"{level} {output}"
+        if output not in counts:
+            result(False, name, f"not reported in {simulation_log}")
+            continue
+        samples, unknown, nonzero, first = counts[output]
+        if samples == 0:
+            result(False, name, "never sampled")
+        elif unknown == 0 and nonzero == 0:
+            result(True, name, f"known, and zero where idle, in all {samples} samples after reset ({label})")
+        else:
+            result(False, name, f"unknown in {unknown} and nonzero while idle in {nonzero} of {samples} "
+                                f"samples, first at {first:.3f} ns ({label})")
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=sorted(LEVELS), action="append",
+                        help="level to check, default both")
+    parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
+                        help="simulate COPY in place of the RTL file")
+    parser.add_argument("--work", default="build/work_checks/reset_x", help="work folder")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds per tool run")
+    options = parser.parse_args()
+
+    replacements = {}
+    for pair in options.replace:
+        original, _, copy = pair.partition("=")
+        if not copy:
+            result(False, "inputs", f"--replace {pair} is not RTL=COPY")
+            continue
+        replacements[original] = copy
+
+    for level in options.level or ["rpo_lane", "cerise_rpo"]:
+        try:
+            check_level(level, replacements, options.work, options.timeout)
+        except (OSError, ValueError, KeyError) as error:
+            result(False, f"{level} inputs", str(error))
+
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed > 0 or passed == 0 else 0)
+
+
+if __name__ == "__main__":
+    main()
