@@ -27,7 +27,10 @@ place_pin -pin_name bus_valid -layer M4 -location {40.0 0.5} -pin_size {0.192 0.
 
 # Chain 2 cut in the middle
 set flops {}
+# Walk flop to flop and cut the last one reached, since a repair buffer on
+# the chain ends the walk early
 set net [[$block findBTerm {scan_in[2]}] getNet]
+set cut ""
 for {set step 0} {$step < 400} {incr step} {
   set next ""
   foreach iterm [$net getITerms] {
@@ -38,9 +41,13 @@ for {set step 0} {$step < 400} {incr step} {
   if {$next eq ""} {
     break
   }
+  set cut $next
   set net [[$next findITerm QN] getNet]
 }
-[$next findITerm SI] disconnect
+if {$cut eq ""} {
+  error "no scan flop found on scan_in\[2\]"
+}
+[$cut findITerm SI] disconnect
 
 write_db $bad_dir/4_place.odb
 puts "faulty copy in $bad_dir"
