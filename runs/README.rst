@@ -98,6 +98,13 @@ the same sources.
      -
      - 12,899
 
+The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
+TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
+the floorplan check's own failing case, whose walk along a scan chain met a
+repair buffer in the clean build; the case was mended in 7983e4b. The same
+run caught a hang of ABC in synthesis under a long TMPDIR without TERM, which
+f66b5ea had already fixed.
+
 Records:
 
 * ``01_lane_taps.rst``: the lane's first placement and the tap count.

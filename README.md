@@ -33,10 +33,12 @@ The specification's targets and the measured results are listed below.
 | SLVT share | at most 32% | lane 0%, top 1.8% | 06, 07 |
 | Lane starting utilization | 52% | 52.0% | 02 |
 | Spine and channels | at most 12 um | 11.88 um spine, 11.95 um channels | 05 |
+| Scan shift through every chain | every chain | lane 4 of 4, top 35 of 35 (lane chains through their ports) | `make check-scan` on runs 06 and 07 |
+| No control output unknown after reset (Icarus) | every output | 13 of 13 at both levels | `make check-reset-x` at f66b5ea |
 | Static IR drop | 0.4% lane, 1.6% top | not run | |
 | Setup and hold, both modes, SS and FF, extracted | no violation | not run | |
 | Correlation of requirement 8 | 10% C, 15 ps on 95% | not run | |
-| Testbench, coverage, mutants | pass | lane and top pass | `signoff --only` at 215411c |
+| Testbench, coverage, mutants | pass | lane: bench 9/9, coverage, mutants pass; top: bench 13/13, coverage, mutants pass | `signoff --only` at 215411c (coverage) and f66b5ea (mutants, in a clean clone) |
 
 ## What is closed and what is open
 
@@ -53,9 +55,15 @@ own:
 * hold, IR drop, DRC, LVS and power, none of which has run;
 * the scan shift simulation, the four-state simulation after reset, flat
   timing across the hierarchy and the correlation of requirement 8;
-* the lane's two surviving mutants: a clock gate's test enable stuck at 0,
-  which only a scan shift run can see, and a power-only clock-gate enable
-  stuck at 1 that no output shows.
+* the surviving mutants, which pass the bars but are listed as weaknesses.
+  At the lane: a clock gate's test enable stuck at 0, which only a scan shift
+  run can see, and a power-only clock-gate enable stuck at 1 that no output
+  shows. At the top, whose testbench sees only the winner: four in lanes whose
+  score never decided a result (lane 2's saturated metric difference, lane 3's
+  score reset, one address bit of lane 6's delay line, one survivor read of
+  lane 0's detector) and three in control (lane 7's score reset value, lane
+  0's flush load, lane 4's read clock-gate enable). Whether the lane
+  testbench catches these same mutants was not run.
 
 ## Tools
 
