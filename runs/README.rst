@@ -102,7 +102,7 @@ The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
 the floorplan check's own failing case, whose walk along a scan chain met a
 repair buffer in the clean build; the case was mended in 7983e4b. An earlier
-attempt, on 1dd5f10, had hung for 20 minutes in the lane's synthesis, because
+attempt, on 68eea58, had hung for 20 minutes in the lane's synthesis, because
 ABC stalls under a long TMPDIR when TERM is unset; f66b5ea gives it a short
 one, and the clean run synthesized the lane in under a minute.
 
