@@ -97,6 +97,16 @@ the same sources.
      -
      -
      - 12,899
+   * - 08
+     - tree of the next commit
+     - rpo_lane
+     - routed, finished
+     - +19.3
+     - 0
+     - SS +28.8, FF -3.0
+     - 0
+     - 0
+     - 28,031 (with fillers aside)
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
@@ -111,3 +121,4 @@ Records:
 * ``01_lane_taps.rst``: the lane's first placement and the tap count.
 * ``02_top_timing.rst``: the top's first placements, from -836 ps to met.
 * ``03_top_bench.rst``: the top testbench's first failures on the load path.
+* ``08_lane_route.rst``: the lane's clock tree, global and detailed routing.

@@ -42,6 +42,16 @@ gds  = "build/rpo_lane/6_final.gds"
 lib  = { slow = "build/rpo_lane/rpo_lane_slow.lib", fast = "build/rpo_lane/rpo_lane_fast.lib", typical = "build/rpo_lane/rpo_lane_typical.lib" }
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and the top's own chains are swapped in and stitched after synthesis"
+
+# ----------------------------------------------------------------------------
 # Power sources, written by scripts/write_power_sources.tcl
 # ----------------------------------------------------------------------------
 

@@ -57,3 +57,23 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan and structure
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are swapped in and stitched after synthesis"
+
+[[allow]]
+what   = "constant_output"
+names  = ["score_sqerr[28]", "score_sqerr[29]", "score_sqerr[30]", "score_sqerr[31]"]
+reason = "the squared error is below 2^28, so the top four bits of the 32-bit port are always zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the lane has no reset synchronizer to bypass; test_mode is on the port list so that the lane's ports match the top's test interface"

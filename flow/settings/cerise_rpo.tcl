@@ -130,3 +130,49 @@ set scan_chains {
 }
 set scan_row_band          2.16
 set scan_sync_first_stages {*sync.stage1*}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Clock wires are estimated on M7, which carries the trunks
+set cts_wire_layer M7
+set sram_masters   {}
+set sram_clock_pin clk
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+set grt_layer_adjustments {
+  M2  0.30
+  M3  0.30
+  M4  0.20
+  M5  0.20
+  M6  0.10
+  M7  0.10
+}
+set grt_congestion_iterations 50
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+# Placed SDFHx2 and SDFHx3 cells left D pins without an access point
+set route_barred_cells  {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_*}
+set route_threads_busy  4
+set route_threads_idle  8
+set route_end_iteration 64
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+# The filler must match its neighbours' implant, so every flavour is listed
+set final_fill_cells {
+  FILLER_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R   FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL  FILLERxp5_ASAP7_75t_SL
+}
+
+set gds_empty_cells {}

@@ -103,3 +103,50 @@ set scan_sync_first_stages {}
 
 # Constraints that the lane's Liberty views are timed with
 set abstract_sdc_file constraints/rpo_lane_func.sdc
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Clock wires are estimated on M5 alone (19 ohm/um), which the trunks use
+set cts_wire_layer M5
+set sram_masters   {fakeram_256x128 fakeram7_64x256}
+set sram_clock_pin clk
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+# Capacity is cut most on M2 and M3, where the cell pins and the SRAM pin
+# escapes crowd, so that detailed routing starts from guides it can keep.
+set grt_layer_adjustments {
+  M2  0.30
+  M3  0.30
+  M4  0.20
+  M5  0.20
+}
+set grt_congestion_iterations 50
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+# Placed SDFHx2 and SDFHx3 cells left D pins without an access point
+set route_barred_cells  {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_*}
+set route_threads_busy  4
+set route_threads_idle  8
+set route_end_iteration 64
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+# The filler must match its neighbours' implant, so every flavour is listed
+set final_fill_cells {
+  FILLER_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R   FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL  FILLERxp5_ASAP7_75t_SL
+}
+
+# The kit ships no GDS for these, so they stream as empty cells
+set gds_empty_cells {fakeram_256x128 fakeram7_64x256}

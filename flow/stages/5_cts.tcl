@@ -1,0 +1,264 @@
+# ============================================================================
+# 5_cts.tcl : clock tree, post-tree repair and hold fixing
+# ============================================================================
+
+source flow/stages/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Fast-corner hold
+# ----------------------------------------------------------------------------
+
+# The stage starts this session on its own checkpoint, so that every view
+# in it is the fast corner's.
+if {[info exists ::env(CORNER)]} {
+  read_timing_views $::env(CORNER)
+  read_db $build_dir/5_cts.odb
+  set_tech_rc
+  set_wire_rc -clock -layer $cts_wire_layer
+  set ::clock_tree_built 1
+  read_constraints
+  estimate_parasitics -placement
+  puts [format "hold at %s: WNS %.1f ps, TNS %.1f ps" $::env(CORNER) \
+    [sta::worst_slack -min] [sta::total_negative_slack -min]]
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack \
+    > $build_dir/reports/5_cts_hold_$::env(CORNER).rpt
+  exit
+}
+
+begin_stage 5_cts
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Repair sees the slow and the fast corner together, because hold at FF is
+# worse than at SS here. The lane has no divided clock, whose latency would
+# mix the corners. Hold at FF is still reported from a session of its own.
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [concat $lib_files($corner) $block_libs($corner)] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $build_dir/4_place.odb
+set_tech_rc
+
+set block [ord::get_db_block]
+
+read_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_wire_rc -clock -layer $cts_wire_layer
+
+# ----------------------------------------------------------------------------
+# Scan flop sizes
+# ----------------------------------------------------------------------------
+
+# The router finds no access point on the D pin of some placed SDFHx2 and
+# SDFHx3 cells (DRT-0073), so those sizes are barred from here on and the
+# placed ones go back to x1 before the tree is built.
+set_dont_use $route_barred_cells
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach pattern $route_barred_cells {
+    if {[string match $pattern $master]} {
+      $inst swapMaster [$db findMaster [regsub {x[0-9]+_} $master x1_]]
+      break
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own and clock
+# them well before the registers, so their clock pins are taken off the net
+# here and hung on the register tree once it stands.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  set iterm [$inst findITerm $sram_clock_pin]
+  lappend sram_clock_pins $iterm
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The root nets get no non-default rule, because repair_timing after the
+# tree can stop on ODB-0445 with one.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -apply_ndr none
+
+# ----------------------------------------------------------------------------
+# SRAMs onto the register tree
+# ----------------------------------------------------------------------------
+
+# Leaf nets are those of tree buffers that drive flop clock pins. A leaf
+# behind a clock gate would stop the SRAM with its registers, so only leaves
+# that reach the clock port through buffers alone are taken.
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_buffers} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set leaf 0
+  foreach sink [$net getITerms] {
+    if {[$sink isInputSignal] && [[$sink getMTerm] getName] eq "CLK" &&
+        [[[$sink getInst] getMaster] findMTerm GCLK] eq "NULL"} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} {
+    continue
+  }
+  set driver $inst
+  set gated 0
+  while {1} {
+    set source [[[$driver findITerm A] getNet] getFirstOutput]
+    if {$source eq "NULL"} {
+      break
+    }
+    set driver [$source getInst]
+    if {[[$driver getMaster] getName] ni $clock_buffers} {
+      set gated 1
+      break
+    }
+  }
+  if {!$gated} {
+    lappend leaf_nets $net $inst
+  }
+}
+if {[llength $leaf_nets] == 0} {
+  error "no leaf nets of the register tree"
+}
+
+# Each SRAM takes the leaf whose buffer stands nearest its clock pin
+foreach iterm $sram_clock_pins {
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best_net NULL
+  set best_distance 1e30
+  foreach {net inst} $leaf_nets {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_net $net
+    }
+  }
+  $iterm connect $best_net
+  puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] $sram_clock_pin \
+    [$best_net getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints with the tree
+# ----------------------------------------------------------------------------
+
+# Port delays count from the mean arrival at the registers, which exists
+# only now, so the SDC is read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin_cts_ps
+
+# Hold repair may use only the hold buffers, so every other buffer is
+# barred while it runs.
+set barred_buffers {}
+foreach cell [get_lib_cells *] {
+  if {[$cell is_buffer] && [$cell name] ni $hold_buffers} {
+    lappend barred_buffers $cell
+  }
+}
+set_dont_use $barred_buffers
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
+unset_dont_use $barred_buffers
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set setup_wns [sta::worst_slack -max -corner slow]
+set setup_tns [sta::total_negative_slack -max -corner slow]
+set hold_wns  [sta::worst_slack -min -corner slow]
+set hold_tns  [sta::total_negative_slack -min -corner slow]
+set latency   [mean_clock_arrival clk slow]
+
+set cell_count 0
+set clock_count 0
+set hold_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}} {
+    continue
+  }
+  incr cell_count
+  if {$master in $clock_buffers && [string match clkbuf* [$inst getName]]} {
+    incr clock_count
+  }
+  if {[string match hold* [$inst getName]]} {
+    incr hold_count
+  }
+}
+set cell_area [cell_area_um2]
+set row_area  [row_area_um2]
+
+report_clock_skew -setup -scenes slow > $build_dir/reports/5_cts_skew.rpt
+report_clock_latency -scenes slow     >> $build_dir/reports/5_cts_skew.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  > $build_dir/reports/5_cts_paths.rpt
+report_checks -path_delay min -scenes slow -group_path_count 5 -sort_by_slack \
+  > $build_dir/reports/5_cts_hold_slow.rpt
+
+set report [open $build_dir/reports/5_cts.rpt w]
+puts $report [format "%-32s %10.1f ps" "worst setup slack (SS, OCV)" $setup_wns]
+puts $report [format "%-32s %10.1f ps" "total negative setup slack" $setup_tns]
+puts $report [format "%-32s %10.1f ps" "worst hold slack (SS, OCV)" $hold_wns]
+puts $report [format "%-32s %10.1f ps" "total negative hold slack" $hold_tns]
+puts $report [format "%-32s %10.1f ps" "mean clock arrival at registers" $latency]
+puts $report [format "%-32s %10d" "standard cells" $cell_count]
+puts $report [format "%-32s %10d" "clock tree buffers" $clock_count]
+puts $report [format "%-32s %10d" "hold buffers" $hold_count]
+puts $report [format "%-32s %10.1f um2" "standard-cell area" $cell_area]
+puts $report [format "%-32s %10.1f %%" "utilization of free rows" [expr {100.0 * $cell_area / $row_area}]]
+close $report
+
+puts [format "clock tree: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, latency %.1f ps, %d cells, %d tree buffers, %d hold buffers" \
+  $setup_wns $setup_tns $hold_wns $latency $cell_count $clock_count $hold_count]
+
+write_checkpoint 5_cts
+
+exec env CORNER=fast openroad -exit -no_init -no_splash [info script] >@ stdout 2>@ stderr
+
+write_def $build_dir/5_cts.def
+exec $::env(PYTHON_EXE) flow/stages/layout_picture.py $build_dir/5_cts.def $build_dir/5_cts.png \
+  $tech_lef {*}$cell_lefs {*}$macro_lefs {*}$block_lefs
+puts "picture $build_dir/5_cts.png"

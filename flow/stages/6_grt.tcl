@@ -1,0 +1,137 @@
+# ============================================================================
+# 6_grt.tcl : global routing and timing repair on its parasitics
+# ============================================================================
+
+source flow/stages/setup.tcl
+begin_stage 6_grt
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Repair sees the slow and the fast corner together, because hold at FF is
+# worse than at SS here. The lane has no divided clock, whose latency would
+# mix the corners. Both corners are reported from here, because the global
+# routes exist only in this session.
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [concat $lib_files($corner) $block_libs($corner)] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $build_dir/5_cts.odb
+set_tech_rc
+
+set_wire_rc -clock -layer $cts_wire_layer
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $dont_use_cells
+set_dont_use $route_barred_cells
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_iterations $grt_congestion_iterations \
+  -congestion_report_file $build_dir/reports/6_grt_congestion_first.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+puts [format "global route before repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (SS), %.1f ps (FF)" \
+  [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+  [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_grt_ps
+
+# Hold repair may use only the hold buffers
+set barred_buffers {}
+foreach cell [get_lib_cells *] {
+  if {[$cell is_buffer] && [$cell name] ni $hold_buffers} {
+    lappend barred_buffers $cell
+  }
+}
+set_dont_use $barred_buffers
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
+unset_dont_use $barred_buffers
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $build_dir/reports/6_grt_congestion.rpt -verbose
+set grt_log [utl::teeStringEnd]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+set antenna_rules 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    incr antenna_rules
+  }
+}
+if {$antenna_rules > 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+} else {
+  puts "antennas: the technology LEF has no antenna rules"
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+
+set setup_wns [sta::worst_slack -max -corner slow]
+set setup_tns [sta::total_negative_slack -max -corner slow]
+set hold_wns  [sta::worst_slack -min -corner slow]
+set hold_tns  [sta::total_negative_slack -min -corner slow]
+set fast_wns  [sta::worst_slack -min -corner fast]
+set fast_tns  [sta::total_negative_slack -min -corner fast]
+
+# The last line of the congestion table holds the totals
+set overflow -1
+foreach line [split $grt_log \n] {
+  if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+    set overflow $total
+  }
+}
+if {$overflow < 0} {
+  error "no overflow total in the global router's report"
+}
+
+report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  > $build_dir/reports/6_grt_paths.rpt
+report_checks -path_delay min -scenes slow -group_path_count 5 -sort_by_slack \
+  > $build_dir/reports/6_grt_hold_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack \
+  > $build_dir/reports/6_grt_hold_fast.rpt
+
+set report [open $build_dir/reports/6_grt.rpt w]
+puts $report [format "%-32s %10.1f ps" "worst setup slack (SS, OCV)" $setup_wns]
+puts $report [format "%-32s %10.1f ps" "total negative setup slack" $setup_tns]
+puts $report [format "%-32s %10.1f ps" "worst hold slack (SS, OCV)" $hold_wns]
+puts $report [format "%-32s %10.1f ps" "total negative hold slack" $hold_tns]
+puts $report [format "%-32s %10.1f ps" "worst hold slack (FF, OCV)" $fast_wns]
+puts $report [format "%-32s %10.1f ps" "total negative hold slack (FF)" $fast_tns]
+puts $report [format "%-32s %10d" "global-route overflow" $overflow]
+puts $report [format "%-32s %10.1f um2" "standard-cell area" [cell_area_um2]]
+close $report
+
+puts [format "global route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (SS), %.1f ps (FF), overflow %d" \
+  $setup_wns $setup_tns $hold_wns $fast_wns $overflow]
+
+write_checkpoint 6_grt
