@@ -98,7 +98,7 @@ the same sources.
      -
      - 12,899
    * - 08
-     - tree of the next commit
+     - tree 7af7955
      - rpo_lane
      - routed, finished
      - +19.3
@@ -106,7 +106,7 @@ the same sources.
      - SS +28.8, FF -3.0
      - 0
      - 0
-     - 28,031 (with fillers aside)
+     - 28,031 (fillers aside)
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
