@@ -12,10 +12,12 @@ and OpenROAD Tcl flow, as eight hardened lanes (`rpo_lane`) and a top level
 <img src="runs/img/cerise_rpo_place.png" width="560" alt="cerise_rpo placed: eight lanes in two rows around the spine">
 
 The design is **not signed off**. Both levels are synthesized and placed, and
-the function passes its testbenches, coverage and mutants. Clock trees,
-routing, GDS and the full `signoff` run are the next pass. The figures below
-come from commit 215411c, and each names the run that made it (runs
-are listed in `runs/README.rst`).
+the function passes its testbenches, coverage and mutants. The lane is also
+routed, and its first whole `signoff` run failed on hold at FF, scan-enable
+slew, IR drop and checks whose configuration has since been completed. The
+top's clock tree, routing and sign-off are the next pass. The placement
+figures below come from commit 215411c and the routed lane's from 7af7955;
+each names the run that made it (runs are listed in `runs/README.rst`).
 
 ## Targets and results
 
@@ -24,6 +26,7 @@ The specification's targets and the measured results are listed below.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 850 MHz (1,176 ps) | lane +64.9 ps, top +72.3 ps, placed, ideal clocks | 06, 07 |
+| Lane setup and hold, extracted, both modes | no violation | setup +14.7 ps; hold -5.8 ps at FF on 4 endpoints | 09 (`signoff`) |
 | Window interval | at most 4,150 cycles | 4,145 | top bench `+test=workload` |
 | Turnaround, last sample to next pass | at most 54 cycles | 50 | top bench `+test=workload` |
 | Add-compare-select | one cycle | one cycle (`rtl/rpo_acs.sv`) | by construction |
@@ -35,8 +38,8 @@ The specification's targets and the measured results are listed below.
 | Spine and channels | at most 12 um | 11.88 um spine, 11.95 um channels | 05 |
 | Scan shift through every chain | every chain | lane 4 of 4, top 35 of 35 (lane chains through their ports) | `make check-scan` on runs 06 and 07 |
 | No control output unknown after reset (Icarus) | every output | 13 of 13 at both levels | `make check-reset-x` at f66b5ea |
-| Static IR drop | 0.4% lane, 1.6% top | not run | |
-| Setup and hold, both modes, SS and FF, extracted | no violation | not run | |
+| Static IR drop | 0.4% lane, 1.6% top | lane 0.67% VDD, 0.75% VSS; top not run | 09 (`signoff`) |
+| Top setup and hold, both modes, SS and FF, extracted | no violation | not run | |
 | Correlation of requirement 8 | 10% C, 15 ps on 95% | not run | |
 | Testbench, coverage, mutants | pass | lane: bench 9/9, coverage, mutants pass; top: bench 13/13, coverage, mutants pass | `signoff --only` at 215411c (coverage) and f66b5ea (mutants, in a clean clone) |
 
@@ -51,10 +54,11 @@ placement of both levels with timing met at placement.
 Open, each listed in `signoff/pending` where it is a check of the project's
 own:
 
-* clock trees, routing, fill, GDS and the whole `signoff run` at either level;
-* hold, IR drop, DRC, LVS and power, none of which has run;
-* the scan shift simulation, the four-state simulation after reset, flat
-  timing across the hierarchy and the correlation of requirement 8;
+* the top's clock tree, routing, fill, GDS and its whole `signoff run`;
+* the lane's misses of run 09 (hold at FF, scan-enable and scan-output
+  buffering, IR drop, a rerun of DRC on the finished GDS), each in
+  `signoff/pending` with its figure;
+* flat timing across the hierarchy and the correlation of requirement 8;
 * the surviving mutants, which pass the bars but are listed as weaknesses.
   At the lane: a clock gate's test enable stuck at 0, which only a scan shift
   run can see, and a power-only clock-gate enable stuck at 1 that no output
