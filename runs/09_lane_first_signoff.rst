@@ -51,5 +51,11 @@ failures and what follows from each are listed below.
      - runs/signoff.csv has no row for rpo_lane
      - record once the run passes
 
+A second run of structure, equiv and rtl with the configuration of 7af7955
+passed structure and equiv. The rtl check still finds 33 of 4,106 registers
+(``u_score.error``) whose next state differs from the RTL in its random runs,
+although gatesim and the lane testbench pass on the same netlist. Its cause
+has not been found.
+
 Not run here: the top's sign-off, flat timing and the correlation of
 requirement 8.
