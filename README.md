@@ -41,7 +41,7 @@ The specification's targets and the measured results are listed below.
 | Static IR drop | 0.4% lane, 1.6% top | lane 0.67% VDD, 0.75% VSS; top not run | 09 (`signoff`) |
 | Top setup and hold, both modes, SS and FF, extracted | no violation | not run | |
 | Correlation of requirement 8 | 10% C, 15 ps on 95% | not run | |
-| Testbench, coverage, mutants | pass | lane: bench 9/9, coverage, mutants pass; top: bench 13/13, coverage, mutants pass | `signoff --only` at 215411c (coverage) and f66b5ea (mutants, in a clean clone) |
+| Testbench, coverage, mutants | pass | lane: bench 9/9, coverage, mutants pass; top: bench 13/13, coverage, mutants 26 of 30 and 17 of 20 | `signoff --only` at 215411c (coverage) and 9cbcf77 (CI in a clean clone) |
 
 ## What is closed and what is open
 
