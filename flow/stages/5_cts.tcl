@@ -31,17 +31,8 @@ begin_stage 5_cts
 # Corners
 # ----------------------------------------------------------------------------
 
-# Repair sees the slow and the fast corner together, because hold at FF is
-# worse than at SS here. The lane has no divided clock, whose latency would
-# mix the corners. Hold at FF is still reported from a session of its own.
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [concat $lib_files($corner) $block_libs($corner)] {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $build_dir/4_place.odb
-set_tech_rc
+# Hold at FF is still reported from a session of its own
+open_checkpoint_corners 4_place
 
 set block [ord::get_db_block]
 

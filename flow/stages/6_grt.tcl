@@ -9,18 +9,9 @@ begin_stage 6_grt
 # Corners
 # ----------------------------------------------------------------------------
 
-# Repair sees the slow and the fast corner together, because hold at FF is
-# worse than at SS here. The lane has no divided clock, whose latency would
-# mix the corners. Both corners are reported from here, because the global
-# routes exist only in this session.
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [concat $lib_files($corner) $block_libs($corner)] {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $build_dir/5_cts.odb
-set_tech_rc
+# Both corners are reported from here, because the global routes exist only
+# in this session
+open_checkpoint_corners 5_cts
 
 set_wire_rc -clock -layer $cts_wire_layer
 set ::clock_tree_built 1

@@ -45,6 +45,21 @@ proc open_checkpoint {stage} {
   set_tech_rc
 }
 
+# Repair after the tree sees the slow and the fast corner together, because
+# hold at FF is worse than at SS. A divided clock would mix their latencies,
+# and the design has none.
+proc open_checkpoint_corners {stage} {
+  global build_dir lib_files block_libs
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [concat $lib_files($corner) $block_libs($corner)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $build_dir/$stage.odb
+  set_tech_rc
+}
+
 # A stage removes its own checkpoint first, so that a failed run leaves none
 proc begin_stage {stage} {
   global build_dir
