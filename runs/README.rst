@@ -116,8 +116,9 @@ attempt, on 68eea58, had hung for 20 minutes in the lane's synthesis, because
 ABC stalls under a long TMPDIR when TERM is unset; f66b5ea gives it a short
 one, and the clean run synthesized the lane in under a minute.
 
-A second clean run, at 9cbcf77, passed all 12 steps in 21 minutes. The top's
-mutants caught 26 of 30 (86.7%) and 17 of 20 in control (85%).
+A second clean run, at 9cbcf77, passed all 12 steps in 21 minutes, and a
+third, at 3759953, passed them again. The top's mutants caught 26 of 30
+(86.7%) and 17 of 20 in control (85%) at 9cbcf77.
 
 Records:
 
