@@ -45,16 +45,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_grt_ps
 
-# Hold repair may use only the hold buffers
-set barred_buffers {}
-foreach cell [get_lib_cells *] {
-  if {[$cell is_buffer] && [$cell name] ni $hold_buffers} {
-    lappend barred_buffers $cell
-  }
-}
-set_dont_use $barred_buffers
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
-unset_dont_use $barred_buffers
+repair_hold
 
 detailed_placement
 check_placement -verbose

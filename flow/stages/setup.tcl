@@ -60,6 +60,26 @@ proc open_checkpoint_corners {stage} {
   set_tech_rc
 }
 
+# Hold repair may use only the hold buffers, so every other buffer is barred
+# while it runs. Lifting that bar also lifts the set-up's own do-not-use
+# buffers, so its lists are set again afterwards.
+proc repair_hold {} {
+  global hold_buffers hold_margin_ps dont_use_cells route_barred_cells
+  set barred_buffers {}
+  foreach cell [get_lib_cells *] {
+    if {[$cell is_buffer] && [$cell name] ni $hold_buffers} {
+      lappend barred_buffers $cell
+    }
+  }
+  set_dont_use $barred_buffers
+  repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
+  unset_dont_use $barred_buffers
+  set_dont_use $dont_use_cells
+  if {[info exists route_barred_cells]} {
+    set_dont_use $route_barred_cells
+  }
+}
+
 # A stage removes its own checkpoint first, so that a failed run leaves none
 proc begin_stage {stage} {
   global build_dir
