@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : Cerise-RPO flow from RTL to placement
+# Makefile : Cerise-RPO flow from RTL to GDS and sign-off
 # ============================================================================
 
 LEVEL   ?= rpo_lane
@@ -20,7 +20,7 @@ export LEVEL THREADS
 
 .DELETE_ON_ERROR:
 .PHONY: all tech synth floorplan pdn place cts grt route finish abstract \
-        check-floorplan taps FORCE
+        handoff signoff check-floorplan taps FORCE
 
 # ============================================================================
 # Inputs
@@ -141,23 +141,36 @@ $(BUILD)/6_final.odb: $(STAMPS)/8_finish.hash
 	openroad -exit -no_init -threads $(THREADS) flow/stages/8_finish.tcl \
 	  > $(LOGS)/8_finish.log 2>&1 || { tail -n 30 $(LOGS)/8_finish.log; exit 1; }
 
-# The lane's views for the top, from its latest checkpoint so far
-ABSTRACT_FROM ?= 4_place
+# Views of a level for the level above and for hand-off, one corner a session
+ABSTRACT_FROM ?= 6_final
+VIEWS := $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_typical.lib $(BUILD)/$(LEVEL)_fast.lib
 
-abstract: $(LANE_VIEWS)
+abstract: $(VIEWS)
 
-ifeq ($(LEVEL),rpo_lane)
 $(STAMPS)/abstract.hash: $(BUILD)/$(ABSTRACT_FROM).odb
 
-$(LANE_VIEWS) &: $(STAMPS)/abstract.hash
+$(VIEWS) &: $(STAMPS)/abstract.hash
 	@mkdir -p $(LOGS)
 	ABSTRACT_FROM=$(ABSTRACT_FROM) openroad -exit -no_init -threads $(THREADS) flow/stages/abstract.tcl \
 	  > $(LOGS)/abstract.log 2>&1 || { tail -n 30 $(LOGS)/abstract.log; exit 1; }
-else
+
+ifeq ($(LEVEL),cerise_rpo)
 $(LANE_VIEWS):
 	@echo "$@ is missing: run make LEVEL=rpo_lane abstract first"
 	@exit 1
 endif
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of a finished level
+HANDOFF := build/handoff/$(LEVEL)
+
+handoff: $(BUILD)/6_final.odb $(VIEWS)
+	@mkdir -p $(HANDOFF) $(LOGS)
+	HANDOFF_DIR=$(HANDOFF) openroad -exit -no_init -threads $(THREADS) flow/handoff/handoff.tcl \
+	  > $(LOGS)/handoff.log 2>&1 || { tail -n 30 $(LOGS)/handoff.log; exit 1; }
+	cp $(BUILD)/6_final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(BUILD)/6_final.spef $(HANDOFF)/$(LEVEL).spef
+	cp $(VIEWS) $(SDC_FILES) $(HANDOFF)/
+	@ls $(HANDOFF)
 
 check-floorplan: $(BUILD)/4_place.odb
 	openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
@@ -166,10 +179,14 @@ check-floorplan: $(BUILD)/4_place.odb
 # Everything
 # ============================================================================
 
-# The lane goes first, because the top is placed around its abstract
+# The lane goes first, because the top is placed around its views
 all:
-	$(MAKE) LEVEL=rpo_lane place abstract
-	$(MAKE) LEVEL=cerise_rpo place
+	$(MAKE) LEVEL=rpo_lane finish abstract
+	$(MAKE) LEVEL=cerise_rpo finish abstract
+
+# Both levels from RTL to GDS, the project's own checks, then sign-off
+signoff:
+	bash scripts/run_signoff.sh
 
 .DEFAULT_GOAL := all
 
@@ -177,7 +194,7 @@ all:
 # Scan and reset checks
 # ============================================================================
 
-.PHONY: check-scan check-reset-x check-cases
+.PHONY: check-scan check-reset-x check-clock-tree flat-timing correlation check-cases
 
 # The top's check also reads the lane's LEF for its lane stubs
 check-scan: $(BUILD)/4_place.odb $(BLOCK_VIEWS)
@@ -186,7 +203,19 @@ check-scan: $(BUILD)/4_place.odb $(BLOCK_VIEWS)
 check-reset-x:
 	python3 scripts/check_reset_x.py
 
+check-clock-tree: $(BUILD)/6_final.odb $(BLOCK_VIEWS)
+	openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_clock_tree.tcl
+
+flat-timing:
+	python3 scripts/flat_timing.py
+
+correlation: $(BUILD)/6_final.odb
+	python3 scripts/correlation.py $(LEVEL)
+
 check-cases:
 	bash tests/cases/check_floorplan_bad.sh
 	bash tests/cases/check_scan_shift_bad.sh
 	bash tests/cases/check_reset_x_bad.sh
+	bash tests/cases/check_clock_tree_bad.sh
+	bash tests/cases/flat_timing_bad.sh
+	bash tests/cases/correlation_bad.sh

@@ -105,7 +105,10 @@ spine.
 --------------
 
 The lane grid is listed below. The M5 straps are the lane's supply pins, and
-they stop at the core edge, clear of the signal pins.
+they stop at the core edge, clear of the signal pins. At a pitch of 10.8 um
+the rails east of the last strap dropped 0.75% in sign-off's static analysis
+(run 09), against the lane's share of 0.4%, so the pitch is 5.4 um and the
+last strap stands 3.8 um from the east core edge.
 
 .. table:: Lane power grid
 
@@ -114,7 +117,7 @@ they stop at the core edge, clear of the signal pins.
    =====  ===========  ===========  =========  ===========================
    M1     0.018        0.54         VDD, VSS   M2 (cell rails)
    M2     0.018        0.54         VDD, VSS   M5
-   M5     0.120        10.8         VDD, VSS   M2, SRAM M4 stripes, top M6
+   M5     0.120        5.4          VDD, VSS   M2, SRAM M4 stripes, top M6
    =====  ===========  ===========  =========  ===========================
 
 Taps (TAPCELL_ASAP7_75t_L) stand every 25 um in each row, which keeps every
@@ -129,7 +132,9 @@ the flops are shared among the four chains in strips along the north edge,
 equal in count. Each chain runs south through the western half of its strip
 and back north through the eastern half, so that both ends lie near
 ``scan_in[c]`` and ``scan_out[c]``. SDFH has only QN, so every chain inverts
-at each flop. A chain never ends on the first stage of a synchronizer.
+at each flop. A chain never ends on the first stage of a synchronizer. A
+BUFx4 stands between the last flop and each ``scan_out`` port, since every
+port that switches needs a buffer.
 
 4 Top level
 ===========

@@ -188,7 +188,9 @@ stage's load, which costs about 3% of the path. The same notes report setup
 20 to 45 ps better after detailed routing than at global routing, so the last
 stage keeps only the coupling allowance. The hold margin is 10 ps
 (``hold_margin_ps``), because hold inside a block reads up to 6 ps worse in
-flat timing than in the block alone.
+flat timing than in the block alone. The hold round after global routing keeps
+20 ps (``hold_margin_grt_ps``), because extraction read the lane's SRAM
+address paths 15 ps below the global-route estimate at FF.
 
 7 Synthesis
 ===========
@@ -268,6 +270,12 @@ input is driven by BUFx4 and every output carries 10 fF. Port delays count
 from the mean clock arrival (``at_mean_arrival``), and the clocks become
 propagated once ``clock_tree_built`` is set.
 
+The flow stages read the functional SDC and then lift the case analysis on
+``scan_en`` and cut only its setup paths. Held at a constant, the enable
+would be left unbuffered by repair (4,120 SE pins in the lane) and the shift
+paths would get no hold repair. Its setup is judged in shift mode, where the
+period is 10 ns. The Liberty views are written from the SDC as it stands.
+
 8.2 Top-level ports
 -------------------
 
@@ -321,24 +329,35 @@ default) or ``cerise_rpo``, and OpenROAD runs with ``THREADS`` threads
 
 .. table:: Make targets
 
-   ===================  =========================================================
-   Target               Result
-   ===================  =========================================================
-   (none), ``all``      the lane through placement and its abstract, then the top
-                        through placement
-   ``tech``             ``build/tech/tech.tcl``
-   ``synth``            ``build/<level>/1_synth.v``
-   ``floorplan``        ``build/<level>/2_floorplan.odb``
-   ``pdn``              ``build/<level>/3_pdn.odb``
-   ``place``            ``build/<level>/4_place.odb``
-   ``cts``              ``build/<level>/5_cts.odb``
-   ``grt``              ``build/<level>/6_grt.odb``
-   ``route``            ``build/<level>/7_route.odb``
-   ``finish``           ``build/<level>/6_final.odb``
-   ``abstract``         the lane's LEF and Liberty views for the top
-   ``check-floorplan``  the floorplan and scan checks on the placed level
-   ``taps``             the lane's size for FIR_TAPS from 8 to 12
-   ===================  =========================================================
+   ====================  ========================================================
+   Target                Result
+   ====================  ========================================================
+   (none), ``all``       the lane to GDS and its views, then the top to GDS and
+                         its views
+   ``tech``              ``build/tech/tech.tcl``
+   ``synth``             ``build/<level>/1_synth.v``
+   ``floorplan``         ``build/<level>/2_floorplan.odb``
+   ``pdn``               ``build/<level>/3_pdn.odb``
+   ``place``             ``build/<level>/4_place.odb``
+   ``cts``               ``build/<level>/5_cts.odb``
+   ``grt``               ``build/<level>/6_grt.odb``
+   ``route``             ``build/<level>/7_route.odb``
+   ``finish``            ``build/<level>/6_final.odb``, its SPEF and GDS
+   ``abstract``          the level's LEF and Liberty views, one corner a session
+   ``handoff``           GDS, LEF, Liberty, netlist, SPEF and SDC in
+                         ``build/handoff/<level>/``
+   ``check-floorplan``   the floorplan and scan checks on the placed level
+   ``check-scan``        the scan shift simulation through every chain
+   ``check-reset-x``     the four-state reset simulation of both levels
+   ``check-clock-tree``  skew, insertion and SLVT share of the routed level
+   ``flat-timing``       the top with its eight lanes as netlists and SPEF
+   ``correlation``       pre-route capacitance and stage timing against
+                         extraction
+   ``check-cases``       every own check on its faulty input, which must fail
+   ``signoff``           all of the above from RTL, then ``signoff run`` on both
+                         levels
+   ``taps``              the lane's size for FIR_TAPS from 8 to 12
+   ====================  ========================================================
 
 Each stage script is ``flow/stages/<stage>.tcl`` and writes its log to
 ``build/<level>/logs/`` and its reports to ``build/<level>/reports/``. A stage
@@ -350,6 +369,6 @@ synthesis, the RTL files and the design JSON). A stamp is rewritten only when
 that hash changes, so a new checkout over an old build folder redoes only
 what changed, and an unchanged checkpoint stops the chain.
 
-The abstract is taken from ``ABSTRACT_FROM`` (``4_place`` until the lane is
-routed). The lane's SDC leaves out its drivers when ``sdc_views`` is set, so
+The abstract is taken from ``ABSTRACT_FROM`` (``6_final`` by default) and
+read with the SPEF of that checkpoint. The lane's SDC leaves out its drivers when ``sdc_views`` is set, so
 that the timing views do not count the clock port's driver into every arc.

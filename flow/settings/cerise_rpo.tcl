@@ -132,6 +132,13 @@ set scan_row_band          2.16
 set scan_sync_first_stages {*sync.stage1*}
 
 # ============================================================================
+# Abstract
+# ============================================================================
+
+# Constraints that the top's Liberty views for hand-off are timed with
+set abstract_sdc_file constraints/cerise_rpo_func.sdc
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 
@@ -160,8 +167,8 @@ set grt_congestion_iterations 50
 
 # Placed SDFHx2 and SDFHx3 cells left D pins without an access point
 set route_barred_cells  {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_*}
-set route_threads_busy  4
-set route_threads_idle  8
+# Fixed, because the router's result depends on its thread count
+set route_threads       8
 set route_end_iteration 64
 
 # ============================================================================
@@ -175,4 +182,6 @@ set final_fill_cells {
   FILLER_ASAP7_75t_SL  FILLERxp5_ASAP7_75t_SL
 }
 
-set gds_empty_cells {}
+# The lanes bring their own layout, in which the SRAMs are empty cells
+set block_gds       {build/rpo_lane/6_final.gds}
+set gds_empty_cells {fakeram_256x128 fakeram7_64x256}

@@ -64,11 +64,13 @@ set scan_enable_port scan_en
 
 # The M5 straps are the lane's supply pins, and the top lands on them from M6.
 # They stop at the core edge, clear of the signal pins along the north edge.
+# At a pitch of 10.8 um the rails beyond the last strap dropped 0.75%, so
+# the pitch is 5.4 um and the last strap stands 3.8 um from the east edge.
 set pdn_pin_layers  {M5}
 set pdn_rail_layers {M1 M2}
 set pdn_rail_width  0.018
 set pdn_straps {
-  {layer M5 width 0.120 spacing 0.072 pitch 10.8 offset 2.436}
+  {layer M5 width 0.120 spacing 0.072 pitch 5.4 offset 2.436}
 }
 set pdn_connects {
   {layers {M1 M2}}
@@ -133,8 +135,8 @@ set grt_congestion_iterations 50
 
 # Placed SDFHx2 and SDFHx3 cells left D pins without an access point
 set route_barred_cells  {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_*}
-set route_threads_busy  4
-set route_threads_idle  8
+# Fixed, because the router's result depends on its thread count
+set route_threads       8
 set route_end_iteration 64
 
 # ============================================================================

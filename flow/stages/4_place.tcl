@@ -138,6 +138,7 @@ puts $report [format "%-28s %10.1f %%" "SLVT share of cells" [expr {100.0 * $slv
 close $report
 report_design_area
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $build_dir/reports/4_place_paths.rpt
+write_endpoint_slacks 4_place
 
 puts [format "placed: WNS %.1f ps, TNS %.1f ps, %d cells, SLVT %.1f%%" $wns $tns $cell_count [expr {100.0 * $slvt_count / $cell_count}]]
 if {$wns < $place_wns_target} {

@@ -218,6 +218,7 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -f
   > $build_dir/reports/5_cts_paths.rpt
 report_checks -path_delay min -scenes slow -group_path_count 5 -sort_by_slack \
   > $build_dir/reports/5_cts_hold_slow.rpt
+write_endpoint_slacks 5_cts -scenes slow
 
 set report [open $build_dir/reports/5_cts.rpt w]
 puts $report [format "%-32s %10.1f ps" "worst setup slack (SS, OCV)" $setup_wns]

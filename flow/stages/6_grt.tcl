@@ -45,7 +45,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_grt_ps
 
-repair_hold
+repair_hold $hold_margin_grt_ps
 
 detailed_placement
 check_placement -verbose
@@ -99,6 +99,7 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -f
   > $build_dir/reports/6_grt_paths.rpt
 report_checks -path_delay min -scenes slow -group_path_count 5 -sort_by_slack \
   > $build_dir/reports/6_grt_hold_slow.rpt
+write_endpoint_slacks 6_grt -scenes slow
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack \
   > $build_dir/reports/6_grt_hold_fast.rpt
 

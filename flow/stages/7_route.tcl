@@ -10,17 +10,8 @@ open_checkpoint 6_grt
 # Threads
 # ----------------------------------------------------------------------------
 
-# The router takes the larger count only while the shared machine leaves
-# that many cores free.
-set cores [exec nproc]
-set load [lindex [split [exec cat /proc/loadavg]] 0]
-if {$load + $route_threads_idle <= $cores} {
-  set route_threads $route_threads_idle
-} else {
-  set route_threads $route_threads_busy
-}
 set_thread_count $route_threads
-puts [format "detailed route on %d threads (load %.1f of %d cores)" $route_threads $load $cores]
+puts "detailed route on $route_threads threads"
 
 # ----------------------------------------------------------------------------
 # Detailed routing

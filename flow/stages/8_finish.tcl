@@ -100,6 +100,9 @@ print(f"gds: top {top.name}, {top.child_instances()} instances, {layout.cells()}
 layout.write(gds_file)
 }
 set gds_files [glob $tech_kit/gds/*.gds]
+if {[info exists block_gds]} {
+  lappend gds_files {*}$block_gds
+}
 exec $::env(PYTHON_EXE) - $build_dir/6_final.def $build_dir/6_final.gds $tech_kit/KLayout/asap7.lyt \
   $gds_files $gds_empty_cells $tech_lef {*}$cell_lefs {*}$macro_lefs {*}$block_lefs << $gds_script >@ stdout 2>@ stderr
 puts "gds $build_dir/6_final.gds"

@@ -39,6 +39,7 @@ set tech  [ord::get_db_tech]
 rename set_driving_cell set_driving_cell_in_sdc
 proc set_driving_cell {args} {}
 set sdc_file $abstract_sdc_file
+set free_scan_enable 0
 read_constraints
 rename set_driving_cell {}
 rename set_driving_cell_in_sdc set_driving_cell

@@ -16,6 +16,7 @@ proc is_scan_master {master} {
 set chain_clocks [lsort -unique [lmap chain $scan_chains {lindex $chain 2}]]
 set flops_of_clock [dict create]
 set assigned [dict create]
+set port_count 0
 foreach clock $chain_clocks {
   set flops {}
   foreach register [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
@@ -233,9 +234,20 @@ foreach clock $chain_clocks {
       [$inst findITerm SI] connect $net
       set net [output_net $inst]
     }
+    # A buffer stands between the last flop and the port, because sign-off
+    # wants one at every port that switches
+    set last [lindex $order end]
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $synth_driver] scan_port_buffer_$port_count]
+    set port_net [odb::dbNet_create $block scan_port_net_$port_count]
+    incr port_count
+    $port_buffer setLocation {*}[$last getLocation]
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm A] connect $net
+    [$port_buffer findITerm Y] connect $port_net
+
     set old_net [$out_port getNet]
     $out_port disconnect
-    $out_port connect $net
+    $out_port connect $port_net
     remove_dead_drivers $old_net
 
     set in_name  [string map {\\ {}} [$in_port getName]]

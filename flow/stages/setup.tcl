@@ -63,8 +63,11 @@ proc open_checkpoint_corners {stage} {
 # Hold repair may use only the hold buffers, so every other buffer is barred
 # while it runs. Lifting that bar also lifts the set-up's own do-not-use
 # buffers, so its lists are set again afterwards.
-proc repair_hold {} {
+proc repair_hold {{margin_ps {}}} {
   global hold_buffers hold_margin_ps dont_use_cells route_barred_cells
+  if {$margin_ps eq ""} {
+    set margin_ps $hold_margin_ps
+  }
   set barred_buffers {}
   foreach cell [get_lib_cells *] {
     if {[$cell is_buffer] && [$cell name] ni $hold_buffers} {
@@ -72,7 +75,7 @@ proc repair_hold {} {
     }
   }
   set_dont_use $barred_buffers
-  repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
+  repair_timing -hold -hold_margin $margin_ps -setup_margin 0
   unset_dont_use $barred_buffers
   set_dont_use $dont_use_cells
   if {[info exists route_barred_cells]} {
@@ -124,6 +127,17 @@ proc row_area_um2 {} {
 }
 
 # ----------------------------------------------------------------------------
+# Endpoint slacks
+# ----------------------------------------------------------------------------
+
+# Every setup endpoint's slack at SS, for the correlation against sign-off
+proc write_endpoint_slacks {stage args} {
+  global build_dir
+  report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -format end {*}$args > $build_dir/reports/${stage}_endpoints.rpt
+}
+
+# ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
 
@@ -147,7 +161,7 @@ proc find_port {name} {
 # Warnings from read_sdc are fatal, because a constraint that matches nothing
 # is a constraint that is silently missing.
 proc read_constraints {} {
-  global sdc_file
+  global sdc_file scan_enable_port free_scan_enable
   utl::teeStringBegin
   read_sdc $sdc_file
   set log [utl::teeStringEnd]
@@ -155,4 +169,14 @@ proc read_constraints {} {
   if {$warnings > 0} {
     error "$sdc_file: $warnings warnings while reading"
   }
+
+  # Both modes hold the scan enable by case analysis, so repair would never
+  # buffer its net or mend hold on the shift paths. The stages free it and
+  # drop only its setup checks, which the shift mode's 10 ns period decides.
+  if {$free_scan_enable && [info exists scan_enable_port]} {
+    set port [get_ports $scan_enable_port]
+    unset_case_analysis $port
+    set_false_path -setup -from $port
+  }
 }
+set free_scan_enable 1

@@ -339,6 +339,10 @@ set setup_margin_place_ps 70
 set setup_margin_cts_ps   40
 set setup_margin_grt_ps   10
 set hold_margin_ps        10
+
+# Extraction read the SRAM address nets' hold 15 ps below global route's
+# estimate at FF, so the last hold round before routing keeps more
+set hold_margin_grt_ps    20
 set slvt_max_pct          32
 
 # ----------------------------------------------------------------------------
@@ -446,7 +450,7 @@ foreach name $rc_layers {
 lappend lines ""
 
 lappend lines $thin "# Margins (ps)" $thin ""
-foreach name {setup_margin_place_ps setup_margin_cts_ps setup_margin_grt_ps hold_margin_ps} {
+foreach name {setup_margin_place_ps setup_margin_cts_ps setup_margin_grt_ps hold_margin_ps hold_margin_grt_ps} {
   lappend lines [line $name [set $name]]
 }
 lappend lines ""
