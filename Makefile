@@ -19,7 +19,7 @@ endif
 export LEVEL THREADS
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth floorplan pdn place cts grt route finish abstract \
+.PHONY: all tech synth floorplan pdn place cts grt route eco finish abstract \
         handoff signoff check-floorplan taps FORCE
 
 # ============================================================================
@@ -113,7 +113,7 @@ taps:
 # Back end
 # ============================================================================
 
-STAGES := 2_floorplan 3_pdn 4_place 5_cts 6_grt 7_route
+STAGES := 2_floorplan 3_pdn 4_place 5_cts 6_grt 7_route 7_eco
 
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
@@ -121,6 +121,7 @@ place:     $(BUILD)/4_place.odb
 cts:       $(BUILD)/5_cts.odb
 grt:       $(BUILD)/6_grt.odb
 route:     $(BUILD)/7_route.odb
+eco:       $(BUILD)/7_eco.odb
 finish:    $(BUILD)/6_final.odb
 
 $(STAMPS)/3_pdn.hash:   $(BUILD)/2_floorplan.odb
@@ -128,7 +129,8 @@ $(STAMPS)/4_place.hash: $(BUILD)/3_pdn.odb
 $(STAMPS)/5_cts.hash:   $(BUILD)/4_place.odb
 $(STAMPS)/6_grt.hash:   $(BUILD)/5_cts.odb
 $(STAMPS)/7_route.hash: $(BUILD)/6_grt.odb
-$(STAMPS)/8_finish.hash: $(BUILD)/7_route.odb
+$(STAMPS)/7_eco.hash:   $(BUILD)/7_route.odb
+$(STAMPS)/8_finish.hash: $(BUILD)/7_eco.odb
 
 $(addprefix $(BUILD)/,$(addsuffix .odb,$(STAGES))): $(BUILD)/%.odb: $(STAMPS)/%.hash
 	@mkdir -p $(LOGS) $(BUILD)/reports
@@ -207,7 +209,7 @@ check-clock-tree: $(BUILD)/6_final.odb $(BLOCK_VIEWS)
 	openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_clock_tree.tcl
 
 flat-timing:
-	python3 scripts/flat_timing.py
+	python3 scripts/flat_timing.py --threads $(THREADS)
 
 correlation: $(BUILD)/6_final.odb
 	python3 scripts/correlation.py $(LEVEL)

@@ -31,6 +31,11 @@ set_case_analysis 1 [get_ports scan_en]
 # Shift mode bypasses both reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets inactive while it shifts. With rst_n free, its
+# path through the bypass into the pclk synchronizers would start 3,000 ps
+# into the 1,176 ps bound of the crossings.
+set_case_analysis 1 [get_ports {rst_n presetn}]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------

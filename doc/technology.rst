@@ -65,7 +65,7 @@ unless the list is LVT only.
    ``synth_dont_use``   85     LVT, kept from Yosys's mappers
    ``clock_buffers``    4      BUFx4, BUFx8, BUFx12 and BUFx16f in LVT
    ``clock_inverters``  4      CKINVDCx8 to CKINVDCx20 in LVT
-   ``hold_buffers``     5      HB1xp67 to HB4xp67 and BUFx2 in RVT
+   ``hold_buffers``     3      HB1xp67, HB2xp67 and BUFx2 in RVT
    ``fill_cells``       2      FILLER, FILLERxp5
    ``decap_cells``      5      DECAPx10 to DECAPx1
    ``scan_flop_map``    9      DFFHQNx1, x2, x3 to SDFHx1, x2, x3 per flavour
@@ -120,37 +120,46 @@ come from the kit's OpenRCX rules (``rcx_patterns.rules``). ``make tech``
 draws a pattern for every layer from M1 to M9 and extracts it with OpenRCX.
 A victim of 40.32 um at minimum width runs over and under crossing wires on
 every second track of the layers next to it. It is extracted once alone and
-once between two neighbours at minimum pitch. The estimate is the mean of the
-two, as if each neighbouring track were occupied half the time. Resistance is
-the victim's extracted value. Every wire lies on its layer's track grid,
-because OpenRCX counted off-grid crossing wires at some positions and not at
-others, which moved the capacitance by up to 40%.
+once between two neighbours at minimum pitch. The estimate takes a quarter of
+the difference, as if a quarter of the neighbouring tracks were occupied.
+Resistance is the victim's extracted value. Every wire lies on its layer's
+track grid, because OpenRCX counted off-grid crossing wires at some positions
+and not at others, which moved the capacitance by up to 40%.
+
+The top routing layer of a level has no layer above it. Each layer is
+therefore also extracted with crossings below it only, on every fourth track,
+and that value serves the level whose top routing layer it is (M5 in the
+lane, M7 at the top).
+
+These choices come from the first routed lane of this flow (run 10). With the mean of the
+two extractions the estimates were 22%, 12% and 34% above extraction on M3,
+M4 and M5, on nets over 20 um that run mostly on one layer. The global router
+had used 47%, 48%, 28% and 15% of the tracks on M2 to M5. The correlation
+check (``make correlation``) measures the result again on every routed level.
 
 The results are listed below (``build/tech/layer_rc.rpt``).
 
 .. table:: Layer RC for estimates
 
-   =====  ==========  ===============  =================  ==============
-   Layer  R (ohm/um)  C alone (fF/um)  C between (fF/um)  C used (fF/um)
-   =====  ==========  ===============  =================  ==============
-   M1     31.30       0.121            0.242              0.182
-   M2     29.73       0.137            0.229              0.183
-   M3     31.30       0.135            0.241              0.188
-   M4     18.05       0.158            0.263              0.210
-   M5     19.01       0.152            0.263              0.208
-   M6     11.89       0.143            0.252              0.198
-   M7     12.52       0.152            0.267              0.209
-   M8     8.45        0.161            0.263              0.212
-   M9     8.90        0.118            0.250              0.184
-   =====  ==========  ===============  =================  ==============
+   =====  ==========  ===============  =================  ==============  ==============
+   Layer  R (ohm/um)  C alone (fF/um)  C between (fF/um)  C used (fF/um)  C on top layer
+   =====  ==========  ===============  =================  ==============  ==============
+   M1     31.30       0.121            0.242              0.151           0.130
+   M2     29.73       0.137            0.229              0.160           0.113
+   M3     31.30       0.135            0.241              0.162           0.123
+   M4     18.05       0.158            0.263              0.184           0.138
+   M5     19.01       0.152            0.263              0.180           0.131
+   M6     11.89       0.143            0.252              0.171           0.155
+   M7     12.52       0.152            0.267              0.180           0.146
+   M8     8.45        0.161            0.263              0.187           0.128
+   M9     8.90        0.118            0.250              0.151           0.126
+   =====  ==========  ===============  =================  ==============  ==============
 
 ``set_tech_rc`` gives every layer its value with ``set_layer_rc``. Signal
 wires are estimated with the mean of the horizontal and of the vertical layers
 between ``min_routing_layer`` and ``max_routing_layer``, and clock wires with
-the layers in ``rc_clock_layers``. On the lane (M2 to M5) this gives
-23.9 ohm/um and 0.197 fF/um horizontally and 25.2 ohm/um and 0.198 fF/um
-vertically. The kit gives no via resistance, so vias are left at zero in the
-estimates.
+the layers in ``rc_clock_layers``. The kit gives no via resistance, so vias
+are left at zero in the estimates.
 
 5 Tracks
 ========
@@ -191,6 +200,27 @@ stage keeps only the coupling allowance. The hold margin is 10 ps
 flat timing than in the block alone. The hold round after global routing keeps
 20 ps (``hold_margin_grt_ps``), because extraction read the lane's SRAM
 address paths 15 ps below the global-route estimate at FF.
+
+Hold repair takes the longest delay cell it is offered. With HB3xp67 and
+HB4xp67 in the list, a 4 ps miss at a lane input got 227 ps of buffers at
+SS, which came off the port's setup, and the lane held 4,055 HB4xp67 after
+routing (run 10). The list therefore stops at HB2xp67.
+
+After detailed routing, the ECO stage (``7_eco``) extracts the layout, reads
+the SPEF at both corners, repairs slew and capacitance with 10% margin and
+hold with 15 ps, and routes the touched nets again. The hold margin covers
+the 10 ps by which sign-off's extraction read a routed SRAM enable's hold
+below the flow's at FF (run 11).
+
+The clock tree is built from BUFx4 to BUFx16f in LVT with wires estimated on
+M5 in the lane and M7 at the top. The SRAMs' clock pins are taken off the
+clock net before the tree is built, since the tree builder would clock them
+from a tree of their own well before the registers. Afterwards each SRAM gets
+a buffer of its own beside the nearest leaf buffer of the register tree,
+driven from that leaf's input. The lanes at the top are sinks whose Liberty
+views give their insertion delay (``max_clock_tree_path``), which the tree
+builder balances against the top's registers. ``make check-clock-tree``
+reports skew, insertion and the lanes' offset at SS and FF.
 
 7 Synthesis
 ===========
@@ -342,6 +372,8 @@ default) or ``cerise_rpo``, and OpenROAD runs with ``THREADS`` threads
    ``cts``               ``build/<level>/5_cts.odb``
    ``grt``               ``build/<level>/6_grt.odb``
    ``route``             ``build/<level>/7_route.odb``
+   ``eco``               ``build/<level>/7_eco.odb``, hold and slew repaired on
+                         extracted parasitics
    ``finish``            ``build/<level>/6_final.odb``, its SPEF and GDS
    ``abstract``          the level's LEF and Liberty views, one corner a session
    ``handoff``           GDS, LEF, Liberty, netlist, SPEF and SDC in

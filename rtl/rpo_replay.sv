@@ -56,9 +56,11 @@ module rpo_replay
   logic         send_any;
   logic         beat_clk;
   logic         word_clk;
-  logic         column_valid [4];
+  // Packed, because synthesis flattens one-bit unpacked arrays with
+  // element 0 on top, which reverses their flop names against the RTL
+  logic [3:0]   column_valid;
   logic [125:0] column_data  [4];
-  logic         half_valid   [2];
+  logic [1:0]   half_valid;
   logic [125:0] half_data    [2];
   logic         centre_valid;
   logic [125:0] centre_data;

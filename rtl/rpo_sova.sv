@@ -35,7 +35,9 @@ module rpo_sova (
   logic            flush_load;
   logic [4:0]      flush_left;
   logic            flushing;
-  logic            flush_bit [KEPT];
+  // Packed, because synthesis flattens a one-bit unpacked array with
+  // element 0 on top, which reverses its flop names against the RTL
+  logic [KEPT-1:0] flush_bit;
   logic [7:0]      flush_reliability [KEPT];
 
   // ==========================================================================

@@ -6,9 +6,17 @@
 # Wire RC
 # ----------------------------------------------------------------------------
 
+# A level's top routing layer has nothing above it
+proc level_layer_rc {layer} {
+  global layer_rc layer_top_rc max_routing_layer
+  if {$layer eq $max_routing_layer} {
+    return $layer_top_rc($layer)
+  }
+  return $layer_rc($layer)
+}
+
 # Mean R and C of the horizontal and of the vertical layers in the list
 proc direction_rc {layers} {
-  global layer_rc
   set tech [ord::get_db_tech]
   set options {}
   foreach direction {HORIZONTAL VERTICAL} prefix {h v} {
@@ -17,7 +25,7 @@ proc direction_rc {layers} {
     set capacitance 0.0
     foreach layer $layers {
       if {[[$tech findLayer $layer] getDirection] ne $direction} continue
-      lassign $layer_rc($layer) layer_r layer_c
+      lassign [level_layer_rc $layer] layer_r layer_c
       set resistance [expr {$resistance + $layer_r}]
       set capacitance [expr {$capacitance + $layer_c}]
       incr count
@@ -34,9 +42,9 @@ proc direction_rc {layers} {
 # Signal estimates average the level's routing layers, clock estimates the
 # layers named in rc_clock_layers.
 proc set_tech_rc {} {
-  global rc_layers layer_rc min_routing_layer max_routing_layer rc_clock_layers
+  global rc_layers min_routing_layer max_routing_layer rc_clock_layers
   foreach layer $rc_layers {
-    lassign $layer_rc($layer) resistance capacitance
+    lassign [level_layer_rc $layer] resistance capacitance
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
   }
 

@@ -161,6 +161,11 @@ set grt_layer_adjustments {
 }
 set grt_congestion_iterations 50
 
+# The tree is estimated on M7. Routed on M2 to M7 with the signals, it read
+# hold -117 ps and setup -187 ps after global routing, against +17 ps and
+# -20 ps after the tree.
+set clock_routing_layers M6-M7
+
 # ============================================================================
 # Detailed routing
 # ============================================================================

@@ -134,24 +134,35 @@ if {[llength $leaf_nets] == 0} {
   error "no leaf nets of the register tree"
 }
 
-# Each SRAM takes the leaf whose buffer stands nearest its clock pin
+# Each SRAM gets a buffer of its own beside the leaf buffer that stands
+# nearest its clock pin, driven from the same net. Hung on the leaf itself,
+# its 25 fF pin took the leaf's other flops over the 60 ps clock slew limit.
+set sram_index 0
 foreach iterm $sram_clock_pins {
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best_net NULL
+  set best_inst NULL
   set best_distance 1e30
   foreach {net inst} $leaf_nets {
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best_net $net
+      set best_inst $inst
     }
   }
-  $iterm connect $best_net
-  puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] $sram_clock_pin \
-    [$best_net getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set buffer [odb::dbInst_create $block [$best_inst getMaster] clkbuf_sram_$sram_index]
+  set sram_net [odb::dbNet_create $block clknet_sram_$sram_index]
+  incr sram_index
+  $sram_net setSigType CLOCK
+  $buffer setLocation {*}[$best_inst getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best_inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  puts [format "%s/%s on %s, beside %s, %.1f um away" [[$iterm getInst] getName] $sram_clock_pin \
+    [$sram_net getName] [$best_inst getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # ----------------------------------------------------------------------------

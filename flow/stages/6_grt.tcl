@@ -23,8 +23,13 @@ set_dont_use $route_barred_cells
 # Global routing
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_routing_layer-$max_routing_layer
+# Clock nets stay on the layers that the tree was estimated on, where the
+# level names them
+set clock_layers $min_routing_layer-$max_routing_layer
+if {[info exists clock_routing_layers]} {
+  set clock_layers $clock_routing_layers
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -17,8 +17,13 @@ puts "detailed route on $route_threads threads"
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_routing_layer-$max_routing_layer
+# Clock nets stay on the layers that the tree was estimated on, where the
+# level names them
+set clock_layers $min_routing_layer-$max_routing_layer
+if {[info exists clock_routing_layers]} {
+  set clock_layers $clock_routing_layers
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
 set start [clock seconds]
 detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/7_route_drc.rpt \

@@ -25,7 +25,7 @@ if {[info exists ::env(CORNER)]} {
 }
 
 file delete -force $build_dir/6_final.odb $build_dir/6_final.def $build_dir/6_final.gds
-open_checkpoint 7_route
+open_checkpoint 7_eco
 
 # ----------------------------------------------------------------------------
 # Filler cells

@@ -186,8 +186,12 @@ set tie_low           [list [full_name TIELOx1 LVT] L]
 set clock_buffers     [expand {BUFx4 BUFx8 BUFx12 BUFx16f} LVT]
 set clock_root_buffer [full_name BUFx16f LVT]
 set clock_inverters   [expand {CKINVDCx8 CKINVDCx12 CKINVDCx16 CKINVDCx20} LVT]
-set hold_buffers      [expand {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2} RVT]
 set fill_cells        [expand {FILLER FILLERxp5} LVT 0]
+
+# Hold repair takes the longest delay cell it is offered. With HB3 and HB4 a
+# 4 ps hold miss at a lane port got 227 ps of buffers at SS, which came off
+# that port's setup.
+set hold_buffers      [expand {HB1xp67 HB2xp67 BUFx2} RVT]
 set decap_cells       [expand {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1} LVT 0]
 set tap_cell          [expand {TAPCELL} LVT 0]
 
@@ -211,7 +215,16 @@ foreach name $role_cells {
 # Every layer gets a victim of 40.32 um at minimum width under and over
 # crossing wires on every second track of the layers next to it. The victim is
 # extracted once alone and once with both neighbouring tracks filled, and the
-# estimate is the mean, as if each track were half occupied.
+# estimate takes a quarter of the difference, as if a quarter of the tracks
+# beside it were occupied. The routed lane used 26% to 34% of its tracks on
+# M2 to M5, and the mean of the two (half occupancy) read 12% to 22% above
+# extraction on M3 and M4.
+#
+# The top routing layer of a level has nothing above it, so each layer is
+# also extracted without the crossing layer above, for the level whose top
+# routing layer it is, with crossings below on every fourth track (the lane's
+# M4 under its top layer M5 was 28% used). The lane's M5 read 34% above
+# extraction without this.
 
 # Keep every wire on its own layer's track grid. Off the grid, OpenRCX saw a
 # crossing layer at some positions and not at others (up to 40% of the cap).
@@ -252,13 +265,17 @@ foreach name $rc_layers {
   set direction [$layer getDirection]
   set pitch     [$layer getPitch]
   set level     [string range $name 1 end]
-  foreach variant {open dense} row {0 1} {
+  foreach variant {open dense open_top dense_top} row {0 1 2 3} {
     set origin_x [expr {$column * $tile}]
     set origin_y [expr {$row * $tile}]
     set centre   [expr {$tile / 2}]
     set start    [expr {($tile - $victim_length) / 2}]
     set end      [expr {$start + $victim_length}]
-    set offsets  [expr {$variant eq "dense" ? {-2 -1 1 2} : {}}]
+    set offsets  [expr {[string match dense* $variant] ? {-2 -1 1 2} : {}}]
+    set crossing [list M[expr {$level - 1}]]
+    if {![string match *_top $variant]} {
+      lappend crossing M[expr {$level + 1}]
+    }
     if {$direction eq "HORIZONTAL"} {
       lassign [list $origin_x $origin_y] shift_along shift_across
     } else {
@@ -271,10 +288,10 @@ foreach name $rc_layers {
       add_wire ${name}_${variant}_[incr index] $name $direction \
         [expr {$shift_across + $centre + $offset * $pitch}] [expr {$shift_along + $start}] [expr {$shift_along + $end}]
     }
-    foreach other [list M[expr {$level - 1}] M[expr {$level + 1}]] {
+    foreach other $crossing {
       set cross [$tech findLayer $other]
       if {$cross eq "NULL" || $other ni $rc_layers} continue
-      set step [expr {2 * [$cross getPitch]}]
+      set step [expr {([string match *_top $variant] ? 4 : 2) * [$cross getPitch]}]
       for {set position $start} {$position <= $end} {incr position $step} {
         add_wire ${name}_${variant}_[incr index] $other [$cross getDirection] [expr {$shift_along + $position}] \
           [expr {$shift_across + $centre - 6 * $pitch}] [expr {$shift_across + $centre + 6 * $pitch}]
@@ -287,7 +304,7 @@ foreach name $rc_layers {
 set def_path $out_dir/rc_patterns.def
 set channel [open $def_path w]
 puts $channel "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN rc_patterns ;"
-puts $channel "UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( [expr {$column * $tile}] [expr {2 * $tile}] ) ;"
+puts $channel "UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( [expr {$column * $tile}] [expr {4 * $tile}] ) ;"
 puts $channel "PINS [llength $pins] ;\n[join $pins \n]\nEND PINS"
 puts $channel "NETS [llength $nets] ;\n[join $nets \n]\nEND NETS\nEND DESIGN"
 close $channel
@@ -296,10 +313,11 @@ read_def $def_path
 extract_parasitics -ext_model_file $rc_rules
 
 # Database values are in ohm and fF; the flow's units are kohm and fF
+set occupancy 0.25
 set block [ord::get_db_block]
 set length_um [expr {$victim_length / 1000.0}]
 foreach name $rc_layers {
-  foreach variant {open dense} {
+  foreach variant {open dense open_top dense_top} {
     set net [$block findNet ${name}_$variant]
     if {$net eq "NULL"} { fail "no victim ${name}_$variant" }
     set farad($variant) [expr {([$net getTotalCapacitance] + [$net getTotalCouplingCap]) / $length_um}]
@@ -308,7 +326,10 @@ foreach name $rc_layers {
   if {$farad(open) <= 0 || $farad(dense) <= $farad(open) || $ohm(open) <= 0} {
     fail "implausible extraction on $name"
   }
-  set layer_rc($name) [list [format %.4e [expr {$ohm(dense) / 1000.0}]] [format %.4e [expr {($farad(open) + $farad(dense)) / 2}]]]
+  set layer_rc($name) [list [format %.4e [expr {$ohm(dense) / 1000.0}]] \
+    [format %.4e [expr {$farad(open) + $occupancy * ($farad(dense) - $farad(open))}]]]
+  set layer_top_rc($name) [list [format %.4e [expr {$ohm(dense) / 1000.0}]] \
+    [format %.4e [expr {$farad(open_top) + $occupancy * ($farad(dense_top) - $farad(open_top))}]]]
   set layer_span($name) [list [format %.4f $farad(open)] [format %.4f $farad(dense)]]
 }
 
@@ -350,10 +371,10 @@ set slvt_max_pct          32
 # ----------------------------------------------------------------------------
 
 set channel [open $out_dir/layer_rc.rpt w]
-puts $channel [format "%-6s %14s %14s %14s %14s" layer "R (kohm/um)" "C open (fF/um)" "C dense" "C used"]
+puts $channel [format "%-6s %14s %14s %14s %14s %14s" layer "R (kohm/um)" "C open (fF/um)" "C dense" "C used" "C used on top"]
 foreach name $rc_layers {
-  puts $channel [format "%-6s %14s %14s %14s %14s" $name [lindex $layer_rc($name) 0] \
-    {*}$layer_span($name) [lindex $layer_rc($name) 1]]
+  puts $channel [format "%-6s %14s %14s %14s %14s %14s" $name [lindex $layer_rc($name) 0] \
+    {*}$layer_span($name) [lindex $layer_rc($name) 1] [lindex $layer_top_rc($name) 1]]
 }
 close $channel
 
@@ -446,6 +467,7 @@ lappend lines $thin "# Wire RC (kohm/um and fF/um)" $thin ""
 lappend lines [line rc_layers [list $rc_layers]]
 foreach name $rc_layers {
   lappend lines [line layer_rc($name) [list $layer_rc($name)]]
+  lappend lines [line layer_top_rc($name) [list $layer_top_rc($name)]]
 }
 lappend lines ""
 
