@@ -70,7 +70,8 @@
       "+test=reset_both",
       "+test=reset_sweep",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=lanes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -207,10 +207,10 @@ SS, which came off the port's setup, and the lane held 4,055 HB4xp67 after
 routing (run 10). The list therefore stops at HB2xp67.
 
 After detailed routing, the ECO stage (``7_eco``) extracts the layout, reads
-the SPEF at both corners, repairs slew and capacitance with 10% margin and
-hold with 15 ps, and routes the touched nets again. The hold margin covers
-the 10 ps by which sign-off's extraction read a routed SRAM enable's hold
-below the flow's at FF (run 11).
+the SPEF at both corners, repairs slew and capacitance with 10% margin, setup
+with 5 ps and hold with 15 ps, and routes the touched nets again. The hold
+margin covers the 10 ps by which sign-off's extraction read a routed SRAM
+enable's hold below the flow's at FF (run 11).
 
 The clock tree is built from BUFx4 to BUFx16f in LVT with wires estimated on
 M5 in the lane and M7 at the top. The SRAMs' clock pins are taken off the
@@ -372,7 +372,7 @@ default) or ``cerise_rpo``, and OpenROAD runs with ``THREADS`` threads
    ``cts``               ``build/<level>/5_cts.odb``
    ``grt``               ``build/<level>/6_grt.odb``
    ``route``             ``build/<level>/7_route.odb``
-   ``eco``               ``build/<level>/7_eco.odb``, hold and slew repaired on
+   ``eco``               ``build/<level>/7_eco.odb``, slew, setup and hold repaired on
                          extracted parasitics
    ``finish``            ``build/<level>/6_final.odb``, its SPEF and GDS
    ``abstract``          the level's LEF and Liberty views, one corner a session

@@ -2582,6 +2582,118 @@ module cerise_rpo_tb;
       final_search("random final search");
     endtask
 
+    // ==========================================================================
+    // Test: each lane's score as the winner
+    // ==========================================================================
+
+    localparam int LANE_GAIN  = 32;
+    localparam int LANE_TSET  = 24;
+    localparam int LANE_SCALE = 40;
+
+    // Samples come from a fixed generator rather than $urandom, because every
+    // aim below must hold for any seed that the simulator is given.
+    static function automatic void fixed_channel(input int count,
+                                                 output logic signed [5:0] samples[$]);
+      int unsigned state;
+      bit history[4];
+      int ideal;
+      int value;
+
+      samples = {};
+      state   = 32'h2545_f491;
+      foreach (history[d]) begin
+        history[d] = 1'b0;
+      end
+      for (int n = 0; n < count; n++) begin
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        for (int d = 3; d > 0; d--) begin
+          history[d] = history[d - 1];
+        end
+        history[0] = state[0];
+        ideal = 0;
+        for (int d = 0; d < 4; d++) begin
+          ideal += PR_TAPS[d] * (history[d] ? 1 : -1);
+        end
+        value = CHANNEL_AMPLITUDE * ideal + int'(state[9:8]) + int'(state[17:16]) - 3;
+        samples.push_back(value[5:0]);
+      end
+    endfunction
+
+    // Every coefficient slot is in use, because a tap with a zero coefficient
+    // hides its part of the delay line from the score
+    static function automatic logic [255:0] full_tset(input int index);
+      logic [255:0] word;
+      int value;
+
+      word = family_tset(index);
+      for (int k = 2; k < 12; k++) begin
+        value = (k % 2 == 0) ? 4 + k : -4 - k;
+        word[10 * k +: 10] = value[9:0];
+      end
+      return word;
+    endfunction
+
+    // One search for each lane, with that lane's point the only best one. The
+    // result word then carries that lane's squared error and count.
+    static task automatic test_lanes();
+      logic signed [5:0] samples[$];
+      logic [127:0] result;
+      logic [25:0]  aim;
+      logic [25:0]  centre;
+      logic [25:0]  step;
+      int           value[4];
+      int           stride[4] = '{8, 3, 2, 8};
+      int           window[8] = '{1200, 1210, 1000, 1500, 1230, 300, 1900, 700};
+      int           threshold[8] = '{200, 170, 240, 210, 190, 230, 160, 250};
+      int           dimension;
+      bit           completed;
+
+      watchdog_ns = 300000.0;
+      power_on();
+      fixed_channel(SECTOR_SIZE * WORD_SAMPLES, samples);
+      send_load(samples, 0, completed);
+      if (!completed) begin
+        fail("lanes: full-sector load abandoned");
+      end
+      wait_load_closed("lanes");
+      for (int t = LANE_TSET - 4; t <= LANE_TSET + 4; t++) begin
+        tset_plan[t] = full_tset(t);
+      end
+
+      for (int lane = 0; lane < 8; lane++) begin
+        value[0]  = LANE_GAIN;
+        value[1]  = 0;
+        value[2]  = LANE_TSET;
+        value[3]  = LANE_SCALE;
+        aim       = point_of(value[0], value[1], value[2], value[3]);
+        dimension = lane >> 1;
+
+        // Lane 7 measures the centre, and every other lane a point off it
+        if (lane == 7) begin
+          centre = aim;
+          step   = point_of(stride[0], stride[1], stride[2], stride[3]);
+        end else begin
+          value[dimension] += (lane % 2 == 0) ? -stride[dimension] : stride[dimension];
+          centre = point_of(value[0], value[1], value[2], value[3]);
+          step   = '0;
+          case (dimension)
+            0:       step[25:18] = stride[0][7:0];
+            1:       step[17:12] = stride[1][5:0];
+            2:       step[11:6]  = stride[2][5:0];
+            default: step[5:0]   = stride[3][5:0];
+          endcase
+        end
+
+        search_checked(window[lane], centre, step, search_word(1, 2, 1'b0, threshold[lane]),
+                       $sformatf("lane %0d wins", lane), result);
+        if (result[105:80] !== aim) begin
+          fail($sformatf("lanes: lane %0d did not win, result %s", lane, result_text(result)));
+        end
+      end
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -2604,6 +2716,7 @@ module cerise_rpo_tb;
       "reset_both":    sequences::test_reset_both();
       "reset_sweep":   sequences::test_reset_sweep();
       "random":        sequences::test_random();
+      "lanes":         sequences::test_lanes();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     clk_wait(20);

@@ -117,6 +117,11 @@ set pdn_macro_grids {
 # Placement
 # ============================================================================
 
+# The lanes' scan and test pins reach the top's ports directly, so every
+# port gets a buffer
+set port_buffers             1
+set port_buffer_held_inputs  {test_mode}
+
 set place_density    0.60
 set place_padding    0
 set place_wns_target -59.0

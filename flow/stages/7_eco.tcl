@@ -1,5 +1,5 @@
 # ============================================================================
-# 7_eco.tcl : slew and hold repair on extracted parasitics
+# 7_eco.tcl : slew, setup and hold repair on extracted parasitics
 # ============================================================================
 
 source flow/stages/setup.tcl
@@ -12,6 +12,7 @@ begin_stage 7_eco
 open_checkpoint_corners 7_route
 
 set block [ord::get_db_block]
+
 # Clock nets stay on the layers that the tree was estimated on, where the
 # level names them
 set clock_layers $min_routing_layer-$max_routing_layer
@@ -20,108 +21,148 @@ if {[info exists clock_routing_layers]} {
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
-# The kit has one set of extraction rules, so both corners read one SPEF
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/7_route.spef
-}
-
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use_cells
 set_dont_use $route_barred_cells
-
-set hold_before [sta::worst_slack -min -corner fast]
-set setup_before [sta::worst_slack -max -corner slow]
-puts [format "routed: setup WNS %.1f ps (SS), hold WNS %.1f ps (SS), %.1f ps (FF)" \
-  $setup_before [sta::worst_slack -min -corner slow] $hold_before]
-
-# ----------------------------------------------------------------------------
-# Hold repair
-# ----------------------------------------------------------------------------
-
-# Locations before repair, so that every net of a new or moved cell can be
-# routed again
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
-}
-
-# Sign-off's extraction read a routed SRAM enable's hold 10 ps below this
-# session's at FF
-set hold_margin_eco_ps 15
-
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_hold $hold_margin_eco_ps
-detailed_placement
-check_placement -verbose
-global_connect
-
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
-
-global_route -end_incremental -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
-
-# ----------------------------------------------------------------------------
-# Detailed routing
-# ----------------------------------------------------------------------------
-
 set_thread_count $route_threads
-detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/7_eco_drc.rpt -verbose 1
 
-set drc_count 0
-set drc_file [open $build_dir/reports/7_eco_drc.rpt]
-foreach line [split [read $drc_file] \n] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr drc_count
+# The kit has one set of extraction rules, so both corners read one SPEF
+proc read_extraction {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
   }
 }
-close $drc_file
 
+proc extract_round {} {
+  global build_dir rc_rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $build_dir/7_eco.spef
+  read_extraction $build_dir/7_eco.spef
+}
+
+read_extraction $build_dir/7_route.spef
+file copy -force $build_dir/7_route.spef $build_dir/7_eco.spef
 write_checkpoint 7_eco
 
+set setup_before [sta::worst_slack -max -corner slow]
+set hold_before  [sta::worst_slack -min -corner fast]
+
 # ----------------------------------------------------------------------------
-# Timing on extracted parasitics
+# Repair rounds
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/7_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/7_eco.spef
+# Sign-off's extraction read a routed SRAM enable's hold 10 ps below this
+# session's at FF, so hold is repaired with 15 ps and a round is needed below
+# 12 ps. Nets that a round changes are timed without parasitics until the
+# next extraction, so a round can leave setup misses that the next one sees.
+set hold_margin_eco_ps 15
+set hold_target_ps     12
+set setup_target_ps    3
+set round_limit        3
+
+# Hold repair keeps 20 ps of setup, since only the next extraction shows
+# what its buffers cost once they are routed
+set barred_buffers {}
+foreach cell [get_lib_cells *] {
+  if {[$cell is_buffer] && [$cell name] ni $hold_buffers} {
+    lappend barred_buffers $cell
+  }
 }
 
+set rounds 0
+set touched_total 0
+set drc_count 0
+while {1} {
+  set setup_wns [sta::worst_slack -max -corner slow]
+  set hold_wns  [sta::worst_slack -min -corner fast]
+  puts [format "eco round %d: setup WNS %.1f ps (SS), hold WNS %.1f ps (FF)" $rounds $setup_wns $hold_wns]
+  if {($setup_wns >= $setup_target_ps && $hold_wns >= $hold_target_ps) || $rounds == $round_limit} {
+    break
+  }
+  incr rounds
+
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 5
+  set_dont_use $barred_buffers
+  repair_timing -hold -hold_margin $hold_margin_eco_ps -setup_margin 20
+  unset_dont_use $barred_buffers
+  set_dont_use $dont_use_cells
+  set_dont_use $route_barred_cells
+  detailed_placement
+  check_placement -verbose
+  global_connect
+
+  # Every net of a new, moved or resized cell is routed again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] &&
+        [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  incr touched_total [dict size $touched]
+  puts "eco round $rounds: [dict size $touched] nets to route again"
+
+  global_route -end_incremental -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
+  detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/7_eco_drc.rpt -verbose 1
+
+  set drc_count 0
+  set drc_file [open $build_dir/reports/7_eco_drc.rpt]
+  foreach line [split [read $drc_file] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr drc_count
+    }
+  }
+  close $drc_file
+
+  # Extraction drops the router's patches, so the database is written first
+  write_checkpoint 7_eco
+  extract_round
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
 set report [open $build_dir/reports/7_eco.rpt w]
+puts $report [format "%-32s %10.1f ps" "setup before (SS, OCV)" $setup_before]
 puts $report [format "%-32s %10.1f ps" "hold before (FF, OCV)" $hold_before]
 puts $report [format "%-32s %10.1f ps" "worst setup slack (SS, OCV)" [sta::worst_slack -max -corner slow]]
+puts $report [format "%-32s %10.1f ps" "total negative setup slack" [sta::total_negative_slack -max -corner slow]]
 puts $report [format "%-32s %10.1f ps" "worst hold slack (SS, OCV)" [sta::worst_slack -min -corner slow]]
 puts $report [format "%-32s %10.1f ps" "worst hold slack (FF, OCV)" [sta::worst_slack -min -corner fast]]
 puts $report [format "%-32s %10.1f ps" "total negative hold slack (FF)" [sta::total_negative_slack -min -corner fast]]
-puts $report [format "%-32s %10d" "nets routed again" [dict size $touched]]
+puts $report [format "%-32s %10d" "repair rounds" $rounds]
+puts $report [format "%-32s %10d" "nets routed again" $touched_total]
 puts $report [format "%-32s %10d" "router DRC markers" $drc_count]
 close $report
 
+report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  > $build_dir/reports/7_eco_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack \
   > $build_dir/reports/7_eco_hold_fast.rpt
 
-puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps (SS), %.1f ps (FF), %d DRC markers" \
-  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] \
+puts [format "eco: %d rounds, setup WNS %.1f ps, hold WNS %.1f ps (SS), %.1f ps (FF), %d DRC markers" \
+  $rounds [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] \
   [sta::worst_slack -min -corner fast] $drc_count]
