@@ -47,7 +47,9 @@ def problem(name, detail):
 # Flow set-up
 # ============================================================================
 
-def read_tech(path):
+# The level's top routing layer takes the value without a layer above it,
+# as set_tech_rc gives it in the flow
+def read_tech(path, level):
     with open(path) as source:
         text = source.read()
     layer_rc = {}
@@ -56,6 +58,16 @@ def read_tech(path):
         layer_rc[layer] = float(capacitance)
     if not layer_rc:
         raise ValueError(f"no layer_rc in {path}")
+    settings = os.path.join("flow", "settings", f"{level}.tcl")
+    with open(settings) as source:
+        match = re.search(r"^set\s+max_routing_layer\s+(\w+)\s*$", source.read(), re.M)
+    if not match:
+        raise ValueError(f"no max_routing_layer in {settings}")
+    top_layer = match.group(1)
+    top = re.search(r"^set\s+layer_top_rc\(" + top_layer + r"\)\s+\{(\S+)\s+(\S+)\}\s*$", text, re.M)
+    if not top:
+        raise ValueError(f"no layer_top_rc({top_layer}) in {path}")
+    layer_rc[top_layer] = float(top.group(2))
     margins = {}
     for stage, name in STAGES:
         match = re.search(r"^set\s+" + name + r"\s+(-?\d+(?:\.\d+)?)\s*$", text, re.M)
@@ -393,7 +405,7 @@ def main():
     layer_rc = margins = None
     if os.path.isfile(args.tech):
         try:
-            layer_rc, margins = read_tech(args.tech)
+            layer_rc, margins = read_tech(args.tech, args.level)
         except (OSError, ValueError) as error:
             problem("input", str(error))
 
