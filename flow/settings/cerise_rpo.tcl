@@ -171,6 +171,11 @@ set grt_congestion_iterations 50
 # -20 ps after the tree.
 set clock_routing_layers M6-M7
 
+# Hold at FF read -73 ps on 3,008 endpoints after global routing against
+# +7 ps after the tree, and repair had not finished a step after 45 minutes
+# (run 16). Hold is repaired by the ECO on extraction instead.
+set grt_hold_repair 0
+
 # ============================================================================
 # Detailed routing
 # ============================================================================

@@ -50,7 +50,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_grt_ps
 
-repair_hold $hold_margin_grt_ps
+if {![info exists grt_hold_repair] || $grt_hold_repair} {
+  repair_hold $hold_margin_grt_ps
+}
 
 detailed_placement
 check_placement -verbose

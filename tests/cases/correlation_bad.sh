@@ -74,7 +74,7 @@ for level in $levels; do
   fi
 
   # Every layer's capacitance half as large again
-  awk '/^set +layer_rc\(/ { sub(/[0-9.e+-]+}$/, sprintf("%.4e}", 1.5 * substr($NF, 1, length($NF) - 1))) } { print }' \
+  awk '/^set +layer_(top_)?rc\(/ { sub(/[0-9.e+-]+}$/, sprintf("%.4e}", 1.5 * substr($NF, 1, length($NF) - 1))) } { print }' \
     build/tech/tech.tcl > "$work/tech.tcl"
 
   mkdir -p "$work/faults" "$work/missing"
