@@ -14,9 +14,11 @@ and flow of commit 650cf8c, and the ECO stage of d5e12ab. Run 14 was
 Two stages were rerun by hand within run 13. The global-route stage stopped
 once on an edit of its own script while it ran, and was started again. The
 ECO stage was changed twice (setup repair, then repair in rounds on each
-extraction) and rerun from the routed database. The lane's global-route
-stage ran before ``grt_hold_repair`` and ``clock_routing_layers`` were added
-to its script; both are settings that only the top sets.
+extraction) and rerun from the routed database. The lane's placement and
+global-route stages ran before ``port_buffers``, ``grt_hold_repair`` and
+``clock_routing_layers`` were added to their scripts. Only the top sets
+them, so the lane's stamps of those two stages were rewritten by hand to the
+new scripts' hashes instead of rerunning them.
 
 Stages
 ======

@@ -8,10 +8,11 @@ Cerise-RPO runs
 
 Every run that decided something is listed below, with its record. All
 timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
-uncertainty, on placement parasitics (no clock tree, ideal clocks). Hold,
-overflow and DRC are not measured before routing, so they are blank. A commit
-marked "tree" ran on the working tree just before that commit, which holds
-the same sources.
+uncertainty. Placement rows are on placement parasitics with ideal clocks,
+routed rows on the flow's extraction and ``signoff`` rows on sign-off's.
+Hold, overflow and DRC are not measured before routing, so they are blank
+there. A commit marked "tree" ran on the working tree just before that
+commit, which holds the same sources.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -108,6 +109,67 @@ the same sources.
      - 0
      - 28,031 (fillers aside)
 
+   * - 10
+     - 37ec3bf
+     - rpo_lane
+     - routed, finished
+     - +5.9
+     - 0
+     - SS +41.2, FF -0.1
+     - 0
+     - 0
+     - 28,336 (fillers aside)
+   * - 11
+     - 37ec3bf
+     - rpo_lane
+     - ``signoff`` on run 10
+     - +2.9
+     - 0
+     - FF -10.0
+     -
+     - 0
+     - SIGNOFF FAIL, 21 passed
+   * - 12
+     - 37ec3bf
+     - cerise_rpo
+     - global route (stopped)
+     - -95
+     -
+     - 2,931 misses
+     - 0
+     -
+     - 14,926
+   * - 13
+     - 650cf8c, d5e12ab
+     - rpo_lane
+     - routed, ECO, finished
+     - +7.4
+     - 0
+     - SS +27.2, FF +12.9
+     - 0
+     - 0
+     - 31,309 placed
+   * - 14, 15
+     - 7436ad3
+     - rpo_lane
+     - ``signoff`` on run 13
+     - +8.8
+     - 0
+     - FF +2.3
+     -
+     - 0
+     - SIGNOFF PASS, 27 passed
+   * - 16
+     - 7436ad3
+     - cerise_rpo
+     - detailed route (running)
+     - -18.5 (global route)
+     - -36.8
+     - FF -80.0 (global route)
+     - 0
+     -
+     - 15,239 (clock tree)
+
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
 the floorplan check's own failing case, whose walk along a scan chain met a
@@ -126,3 +188,12 @@ Records:
 * ``02_top_timing.rst``: the top's first placements, from -836 ps to met.
 * ``03_top_bench.rst``: the top testbench's first failures on the load path.
 * ``08_lane_route.rst``: the lane's clock tree, global and detailed routing.
+* ``09_lane_first_signoff.rst``: the lane's first sign-off run.
+* ``10_lane_second_route.rst``: runs 10 to 12, the lane routed again, its
+  sign-off and the top's first try.
+* ``13_lane_signoff.rst``: runs 13 to 15, the lane to GDS and SIGNOFF PASS.
+* ``16_top_first_layout.rst``: run 16, the top's first layout.
+
+A fourth clean CI run, at 8dd7550, passed all 12 steps in about 12 minutes,
+with coverage added to the function steps. The top's mutants caught 28 of 30
+(93.3%) and 20 of 20 in control at d5e12ab.

@@ -9,15 +9,13 @@ valid/ready port. It is built on ASAP7 at 850 MHz with the team's own Yosys
 and OpenROAD Tcl flow, as eight hardened lanes (`rpo_lane`) and a top level
 (`cerise_rpo`) with 16 SRAMs.
 
-<img src="runs/img/cerise_rpo_place.png" width="560" alt="cerise_rpo placed: eight lanes in two rows around the spine">
+<img src="runs/img/rpo_lane_final.png" width="360" alt="rpo_lane routed: sample bank west, target-set SRAM south-east, M5 straps and signal wires">
 
-The design is **not signed off**. Both levels are synthesized and placed, and
-the function passes its testbenches, coverage and mutants. The lane is also
-routed, and its first whole `signoff` run failed on hold at FF, scan-enable
-slew, IR drop and checks whose configuration has since been completed. The
-top's clock tree, routing and sign-off are the next pass. The placement
-figures below come from commit 215411c and the routed lane's from 7af7955;
-each names the run that made it (runs are listed in `runs/README.rst`).
+The design is **not signed off**. The lane (`rpo_lane`) is: its sign-off
+run 15 at commit 7436ad3's sources gave SIGNOFF PASS with 27 checks passed.
+The top (`cerise_rpo`) has its first layout on this flow (run 16), which is
+recorded below with its misses. RTL freeze is not declared. Each figure names
+the run that made it (runs are listed in `runs/README.rst`).
 
 ## Targets and results
 
@@ -25,49 +23,62 @@ The specification's targets and the measured results are listed below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 850 MHz (1,176 ps) | lane +64.9 ps, top +72.3 ps, placed, ideal clocks | 06, 07 |
-| Lane setup and hold, extracted, both modes | no violation | setup +14.7 ps; hold -5.8 ps at FF on 4 endpoints | 09 (`signoff`) |
-| Window interval | at most 4,150 cycles | 4,145 | top bench `+test=workload` |
+| Core clock, setup at SS with 5% OCV, extracted | 850 MHz (1,176 ps) | lane +8.8 ps (func), +6,622 ps (shift) | 14, 15 (`signoff`) |
+| Lane hold, extracted, both modes | no violation | +31.6 ps SS, +23.1 ps TT, +2.3 ps FF | 14, 15 (`signoff`) |
+| Top setup and hold, both modes, SS and FF, extracted | no violation | not measured yet; global route: setup -18.5 ps, hold -80.0 ps at FF | 16 |
+| Flat timing across the hierarchy | no violation | not run (the top is not routed yet) | |
+| Window interval | at most 4,150 cycles | 4,145 | top bench `+test=workload` (run 15's bench at the top, CI) |
 | Turnaround, last sample to next pass | at most 54 cycles | 50 | top bench `+test=workload` |
 | Add-compare-select | one cycle | one cycle (`rtl/rpo_acs.sv`) | by construction |
-| Lane size | about 25,000 cells | 24,893 logic cells (26,521 with buffers) at synthesis, 25,841 placed | 02, 06 |
-| Top's own size | about 16,000 cells | 11,742 logic cells at synthesis, 12,899 placed | 07 |
+| Lane size | about 25,000 cells | 24,927 logic cells (26,557 with buffers) at synthesis, 31,309 placed with tree, hold buffers and fill | 14 |
+| Top's own size | about 16,000 cells | 11,742 logic cells at synthesis, 12,886 placed, 15,239 with the tree and hold buffers | 16 |
 | Equalizer taps | 8 to 12 | 12 | 01 |
-| SLVT share | at most 32% | lane 0%, top 1.8% | 06, 07 |
-| Lane starting utilization | 52% | 52.0% | 02 |
-| Spine and channels | at most 12 um | 11.88 um spine, 11.95 um channels | 05 |
-| Scan shift through every chain | every chain | lane 4 of 4, top 35 of 35 (lane chains through their ports) | `make check-scan` on runs 06 and 07 |
-| No control output unknown after reset (Icarus) | every output | 13 of 13 at both levels | `make check-reset-x` at f66b5ea |
-| Static IR drop | 0.4% lane, 1.6% top | lane 0.67% VDD, 0.75% VSS; top not run | 09 (`signoff`) |
-| Top setup and hold, both modes, SS and FF, extracted | no violation | not run | |
-| Correlation of requirement 8 | 10% C, 15 ps on 95% | not run | |
-| Testbench, coverage, mutants | pass | lane: bench 9/9, coverage, mutants pass; top: bench 13/13, coverage, mutants 26 of 30 and 17 of 20 | `signoff --only` at 215411c (coverage) and 9cbcf77 (CI in a clean clone) |
+| SLVT share | at most 32% | lane 0.4% routed, top 1.5% placed | 13, 16 |
+| Lane starting utilization | 52% | 52.9% after the scan swap | 13 |
+| Spine and channels | at most 12 um | 11.88 um spine, 11.95 um channels | 16 (`make check-floorplan`) |
+| Static IR drop | 0.4% lane, 1.6% top | lane 0.334%; top not run | 14 (`signoff`) |
+| Router DRC | none | lane 0 (sign-off DRC 0); top 3,229 markers after two of the router's iterations, still routing | 13, 14, 16 |
+| Power (workload) | reported | lane 22.2 mW; top not run | 14 |
+| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 36.9 ps SS, 31.5 ps FF, insertion 256 to 293 ps (fails); top not run | 13 (`make check-clock-tree`) |
+| Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M3 1.035, M4 0.998, M5 0.883; placement 77.4%, clock tree 90.2%, global route 99.7% (fails) | 13 (`make correlation`) |
+| Scan shift through every chain | every chain | lane 4 of 4, top 35 of 35 (lane chains through their stubs) | 13, 16 (`make check-scan`) |
+| No control output unknown after reset (Icarus) | every output | 13 of 13 at both levels | CI at 8dd7550 |
+| Testbench, coverage, mutants | pass | lane: bench 9/9, lines and branches 100%, mutants 96.7%, control 100%; top: bench 10/10, lines 99.2%, branches 98.7%, mutants 93.3%, control 100% | 14; top at d5e12ab (`signoff --only`) |
+
+Die and core outlines measured on the layouts: lane die 98.496 x 99.360 um,
+core 97.632 x 98.280 um (run 14); top die 441.936 x 222.480 um, core
+441.072 x 221.400 um (floorplan of run 16).
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the design review table,
-the reference model, the RTL of both levels, the lane and top testbenches
-(6 and 9 runs, all passing), coverage and mutants at both levels, the
-technology set-up, synthesis, floorplans, power grids, scan insertion and
-placement of both levels with timing met at placement.
+the reference model, the RTL of both levels, both testbenches, coverage and
+mutants, the technology set-up, and the lane from RTL to a signed-off GDS
+with its LEF and Liberty views (run 15, SIGNOFF PASS).
 
-Open, each listed in `signoff/pending` where it is a check of the project's
-own:
+Open:
 
-* the top's clock tree, routing, fill, GDS and its whole `signoff run`;
-* the lane's misses of run 09 (hold at FF, scan-enable and scan-output
-  buffering, IR drop, a rerun of DRC on the finished GDS), each in
-  `signoff/pending` with its figure;
-* flat timing across the hierarchy and the correlation of requirement 8;
-* the surviving mutants, which pass the bars but are listed as weaknesses.
-  At the lane: a clock gate's test enable stuck at 0, which only a scan shift
-  run can see, and a power-only clock-gate enable stuck at 1 that no output
-  shows. At the top, whose testbench sees only the winner: four in lanes whose
-  score never decided a result (lane 2's saturated metric difference, lane 3's
-  score reset, one address bit of lane 6's delay line, one survivor read of
-  lane 0's detector) and three in control (lane 7's score reset value, lane
-  0's flush load, lane 4's read clock-gate enable). Whether the lane
-  testbench catches these same mutants was not run.
+* The top's layout (run 16): detailed routing was still running when these
+  figures were taken, with 3,229 markers after two iterations. After global
+  routing, hold read -80 ps at FF on 3,008 endpoints and setup -18.5 ps on
+  the lanes' scan inputs; the clock's branch delays grew by up to 130 ps
+  between the tree and global routing, for a reason not yet found. The top's
+  ECO, finish, GDS and whole `signoff run`, its IR drop, power and clock-tree
+  check, and flat timing across the hierarchy have not been run.
+* The lane's clock skew (36.9 ps) is over the 30 ps allowance that the
+  placement margin assumes; setup still met at sign-off.
+* The correlation of requirement 8 fails on the lane: placement and clock-tree
+  timing are optimistic on lane inputs whose hold buffers come after them,
+  and M5 capacitance reads 0.883 of extraction. It is listed in
+  `signoff/pending`.
+* RTL freeze is not declared: the top has not passed sign-off, so RTL changes
+  that its layout may call for are still open.
+* Mutants that survive: at the lane, a clock-gate enable stuck at 1
+  (`u_branch_metric.u_gate`) with no effect at the lane's ports under its
+  protocol; at the top, lane 3's `score_valid` reset (the top reads only the
+  OR of all eight, which rise together) and one survivor read of lane 0's
+  detector that no test reached. They pass the bars and are listed as
+  weaknesses.
 
 ## Tools
 
@@ -79,18 +90,26 @@ platform folder (`$FLOW_HOME/platforms/asap7`).
 
 ## Building
 
-`make` rebuilds everything from committed files: the technology set-up, then
-the lane through placement and its abstract, then the top through placement.
+`make` rebuilds everything from committed files: the technology set-up, the
+lane from RTL to GDS with its LEF and Liberty views, then the top to GDS.
 Single stages run as `make LEVEL=rpo_lane place` or `make LEVEL=cerise_rpo
-synth`. A stage reruns only when the content of its inputs changes. The test
-command is
+synth`, and `make LEVEL=<level> handoff` collects GDS, LEF, Liberty,
+netlist, SPEF and SDC. A stage reruns only when the content of its inputs
+changes. `make signoff` runs both levels to GDS, the project's own checks
+(floorplan, scan shift, four-state reset, clock tree, correlation, flat
+timing and each check's failing case) and `signoff run` on both levels.
+The test command is
 
     bash .ci/run
 
-which runs `signoff run --only lock,design,bench,mutants` at both levels, the
-lane's flow through placement with its floorplan and scan check, the check's
-own failing case, the top's synthesis and `signoff run --early` at both
-levels.
+which runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the lane's flow through placement with its floorplan and scan
+checks, the checks' own failing cases, the top's synthesis and
+`signoff run --early` at both levels. It passed 12 of 12 steps in a clean
+clone with an empty HOME at 8dd7550. The layout stages after placement, the
+clock-tree, correlation and flat-timing checks and their failing cases are
+not in CI, since they need the routed levels; they run under
+`make signoff`.
 
 ## Documents
 
