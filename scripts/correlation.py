@@ -86,7 +86,7 @@ def read_tech(path, level):
 # stages and the pin stays the same.
 ENDPOINT_LINE = re.compile(
     r"^(\S+)(?: \([^)]*\))?\s+(-?\d+(?:\.\d+)?)\s+(-?\d+(?:\.\d+)?)\s+(-?\d+(?:\.\d+)?) \((MET|VIOLATED)\)$")
-SKIPPED_LINE = re.compile(r"^(\S+/\S+ group \S+|\s*Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+)$")
+SKIPPED_LINE = re.compile(r"^(\S+/\S+ group \S+( \S+)*|\s*Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+)$")
 
 
 def read_endpoints(path):

@@ -52,6 +52,32 @@ stage  = "layout"
 reason = "scan flops and the top's own chains are swapped in and stitched after synthesis"
 
 # ----------------------------------------------------------------------------
+# Crossings between clk and pclk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_handshake.apb_req", "u_handshake.core_ack"]
+reason = "four-phase request and acknowledge of the core handshake, each through a two-stage rpo_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_apb_reset_sync.stage2", "u_core_reset_sync.stage2"]
+reason = "each domain's synchronized reset reaches the other side only through its two-stage up synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.cfg_window", "u_apb_regs.cfg_step", "u_apb_regs.cfg_threshold", "u_apb_regs.cfg_passes",
+          "u_apb_regs.cfg_nostop", "u_apb_regs.cfg_weight", "u_apb_regs.cfg_centre", "u_apb_regs.staging",
+          "u_handshake.command", "u_handshake.argument"]
+reason = "configuration, target-set words and the command stay in pclk registers while the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_handshake.status", "u_handshake.accept"]
+reason = "the core's answer stays in clk registers until the APB side takes it on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
 # Power sources, written by scripts/write_power_sources.tcl
 # ----------------------------------------------------------------------------
 
