@@ -9,13 +9,14 @@ valid/ready port. It is built on ASAP7 at 850 MHz with the team's own Yosys
 and OpenROAD Tcl flow, as eight hardened lanes (`rpo_lane`) and a top level
 (`cerise_rpo`) with 16 SRAMs.
 
-<img src="runs/img/rpo_lane_final.png" width="360" alt="rpo_lane routed: sample bank west, target-set SRAM south-east, M5 straps and signal wires">
+<img src="runs/img/cerise_rpo_final.png" width="560" alt="cerise_rpo routed: eight lanes in two rows around the spine, M6 and M7 over them">
 
 The design is **not signed off**. The lane (`rpo_lane`) is: its sign-off
 run 15 at commit 7436ad3's sources gave SIGNOFF PASS with 27 checks passed.
-The top (`cerise_rpo`) has its first layout on this flow (run 16), which is
-recorded below with its misses. RTL freeze is not declared. Each figure names
-the run that made it (runs are listed in `runs/README.rst`).
+The top (`cerise_rpo`) is routed and written to GDS (run 16), and its first
+sign-off run (run 17) fails; its misses are listed below. RTL freeze is not
+declared. Each figure names the run that made it (runs are listed in
+`runs/README.rst`).
 
 ## Targets and results
 
@@ -25,22 +26,22 @@ The specification's targets and the measured results are listed below.
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV, extracted | 850 MHz (1,176 ps) | lane +8.8 ps (func), +6,622 ps (shift) | 14, 15 (`signoff`) |
 | Lane hold, extracted, both modes | no violation | +31.6 ps SS, +23.1 ps TT, +2.3 ps FF | 14, 15 (`signoff`) |
-| Top setup and hold, both modes, SS and FF, extracted | no violation | not measured yet; global route: setup -18.5 ps, hold -80.0 ps at FF | 16 |
-| Flat timing across the hierarchy | no violation | not run (the top is not routed yet) | |
+| Top setup and hold, both modes, SS and FF, extracted | no violation | setup -244 ps at SS (func); hold -97.7 ps at SS, -79.8 ps at FF (both modes) | 17 (`signoff`) |
+| Flat timing across the hierarchy | no violation | func: setup -45.6 ps SS, hold -89.9 ps SS, -65.6 ps FF; shift: hold +3.6 ps SS, -8.1 ps FF | 17 (`make flat-timing`) |
 | Window interval | at most 4,150 cycles | 4,145 | top bench `+test=workload` (run 15's bench at the top, CI) |
 | Turnaround, last sample to next pass | at most 54 cycles | 50 | top bench `+test=workload` |
 | Add-compare-select | one cycle | one cycle (`rtl/rpo_acs.sv`) | by construction |
 | Lane size | about 25,000 cells | 24,927 logic cells (26,557 with buffers) at synthesis, 31,309 placed with tree, hold buffers and fill | 14 |
 | Top's own size | about 16,000 cells | 11,742 logic cells at synthesis, 12,886 placed, 15,239 with the tree and hold buffers | 16 |
 | Equalizer taps | 8 to 12 | 12 | 01 |
-| SLVT share | at most 32% | lane 0.4% routed, top 1.5% placed | 13, 16 |
+| SLVT share | at most 32% | lane 0.4%, top 2.1%, routed | 13, 17 |
 | Lane starting utilization | 52% | 52.9% after the scan swap | 13 |
 | Spine and channels | at most 12 um | 11.88 um spine, 11.95 um channels | 16 (`make check-floorplan`) |
-| Static IR drop | 0.4% lane, 1.6% top | lane 0.334%; top not run | 14 (`signoff`) |
-| Router DRC | none | lane 0 (sign-off DRC 0); top 3,229 markers after two of the router's iterations, still routing | 13, 14, 16 |
+| Static IR drop | 0.4% lane, 1.6% top | lane 0.334%; top 2.37% VDD, 2.91% VSS (fails) | 14, 17 (`signoff`) |
+| Router DRC | none | lane 0 (sign-off DRC 0); top 0 | 13, 14, 16 |
 | Power (workload) | reported | lane 22.2 mW; top not run | 14 |
-| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 36.9 ps SS, 31.5 ps FF, insertion 256 to 293 ps (fails); top not run | 13 (`make check-clock-tree`) |
-| Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M3 1.035, M4 0.998, M5 0.883; placement 77.4%, clock tree 90.2%, global route 99.7% (fails) | 13 (`make correlation`) |
+| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 36.9 ps SS, 31.5 ps FF, insertion 256 to 293 ps; top clk 137 ps SS, 110 ps FF, insertion 465 to 602 ps (both fail) | 13, 17 (`make check-clock-tree`) |
+| Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M3 1.035, M4 0.998, M5 0.883; placement 77.4%, clock tree 90.2%, global route 99.7%; top: M2 0.940, M4 0.863, M6 0.749, M7 1.010; placement 38.4%, clock tree 52.2%, global route 56.3% (both fail) | 13, 17 (`make correlation`) |
 | Scan shift through every chain | every chain | lane 4 of 4, top 35 of 35 (lane chains through their stubs) | 13, 16 (`make check-scan`) |
 | No control output unknown after reset (Icarus) | every output | 13 of 13 at both levels | CI at 8dd7550 |
 | Testbench, coverage, mutants | pass | lane: bench 9/9, lines and branches 100%, mutants 96.7%, control 100%; top: bench 10/10, lines 99.2%, branches 98.7%, mutants 93.3%, control 100% | 14; top at d5e12ab (`signoff --only`) |
@@ -58,13 +59,16 @@ with its LEF and Liberty views (run 15, SIGNOFF PASS).
 
 Open:
 
-* The top's layout (run 16): detailed routing was still running when these
-  figures were taken, with 3,229 markers after two iterations. After global
-  routing, hold read -80 ps at FF on 3,008 endpoints and setup -18.5 ps on
-  the lanes' scan inputs; the clock's branch delays grew by up to 130 ps
-  between the tree and global routing, for a reason not yet found. The top's
-  ECO, finish, GDS and whole `signoff run`, its IR drop, power and clock-tree
-  check, and flat timing across the hierarchy have not been run.
+* The top (runs 16 and 17): routed with no DRC marker and written to GDS,
+  but its first `signoff run` fails. The clock tree's skew grew to 137 ps at
+  SS after routing (445 ps of mean insertion estimated, 542 ps routed), and
+  gated branches have clock slews up to 354 ps, so hold misses by 98 ps at
+  SS and 80 ps at FF; a reset-to-clock-gate path misses setup by 244 ps;
+  1,202 pins are over the slew limit; IR drop is 2.37% and 2.91% against
+  1.6% over lane 7; the structure check needs its `[[allow]]` entries for
+  the result word's zero fields and `apb_addr[1:0]`; `scan_in[34]` has no
+  port buffer. The ECO stage was not run on the top. Each is in
+  `signoff/pending` with its figure.
 * The lane's clock skew (36.9 ps) is over the 30 ps allowance that the
   placement margin assumes; setup still met at sign-off.
 * The correlation of requirement 8 fails on the lane: placement and clock-tree
