@@ -102,6 +102,8 @@ netlist, SPEF and SDC. A stage reruns only when the content of its inputs
 changes. `make signoff` runs both levels to GDS, the project's own checks
 (floorplan, scan shift, four-state reset, clock tree, correlation, flat
 timing and each check's failing case) and `signoff run` on both levels.
+Its steps were run one by one for runs 13 to 17; `make signoff` itself has
+not yet been run end to end from a clean checkout.
 The test command is
 
     bash .ci/run
