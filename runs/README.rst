@@ -195,5 +195,6 @@ Records:
 * ``16_top_first_layout.rst``: run 16, the top's first layout.
 
 A fourth clean CI run, at 8dd7550, passed all 12 steps in about 12 minutes,
-with coverage added to the function steps. The top's mutants caught 28 of 30
+with coverage added to the function steps, and a fifth, at af4ddb7, passed
+them again. The top's mutants caught 28 of 30
 (93.3%) and 20 of 20 in control at d5e12ab.
