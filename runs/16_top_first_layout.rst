@@ -150,9 +150,14 @@ In ``sta`` the SDC's mean-arrival reference also counts the lanes' own
 registers, so port budgets there differ from sign-off's, which sees the
 lanes as macros. That is a weakness of the flat check.
 
-``signoff run signoff/cerise_rpo.toml -j 4`` (run 17) results are listed in
-``reports/17_cerise_rpo_signoff.txt``. Its misses, before the crossings were
-listed in 1b8ffab, are below.
+``signoff run signoff/cerise_rpo.toml -j 4`` (run 17) gave SIGNOFF FAIL with
+23 checks passed, among them rtl, equiv, lvs, drc (no marker), routing,
+gatesim, bench, coverage, mutants (93.3%, control 100%), levels (the lane's
+run 15 passed) and goals (window 4,145 cycles, turnaround 50). Power read
+179.4 mW for the top with its eight lanes, and the design held 211,150 cells
+over both levels. The summary is in ``reports/17_cerise_rpo_signoff.txt``. Its
+misses, before the crossings were listed in 1b8ffab, are below; record
+fails until a run passes.
 
 .. list-table:: Misses of the top's first sign-off run
    :header-rows: 1

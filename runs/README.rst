@@ -162,13 +162,23 @@ commit, which holds the same sources.
    * - 16
      - 7436ad3
      - cerise_rpo
-     - detailed route (running)
-     - -18.5 (global route)
-     - -36.8
-     - FF -80.0 (global route)
+     - routed, finished
+     - -24.7
+     - -63.6
+     - SS -80.9, FF -65.6
      - 0
+     - 0
+     - 15,375 placed
+   * - 17
+     - af4ddb7
+     - cerise_rpo
+     - ``signoff`` on run 16
+     - -244.2
      -
-     - 15,239 (clock tree)
+     - SS -97.7, FF -79.8
+     -
+     - 0
+     - SIGNOFF FAIL, 23 passed
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
@@ -192,7 +202,8 @@ Records:
 * ``10_lane_second_route.rst``: runs 10 to 12, the lane routed again, its
   sign-off and the top's first try.
 * ``13_lane_signoff.rst``: runs 13 to 15, the lane to GDS and SIGNOFF PASS.
-* ``16_top_first_layout.rst``: run 16, the top's first layout.
+* ``16_top_first_layout.rst``: runs 16 and 17, the top's first layout and
+  its first sign-off, flat timing, clock-tree and correlation checks.
 
 A fourth clean CI run, at 8dd7550, passed all 12 steps in about 12 minutes,
 with coverage added to the function steps, and a fifth, at af4ddb7, passed

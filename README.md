@@ -33,13 +33,14 @@ The specification's targets and the measured results are listed below.
 | Add-compare-select | one cycle | one cycle (`rtl/rpo_acs.sv`) | by construction |
 | Lane size | about 25,000 cells | 24,927 logic cells (26,557 with buffers) at synthesis, 31,309 placed with tree, hold buffers and fill | 14 |
 | Top's own size | about 16,000 cells | 11,742 logic cells at synthesis, 12,886 placed, 15,239 with the tree and hold buffers | 16 |
+| Whole design | about 216,000 placed cells | 211,150 cells over both levels (sign-off's count) | 17 (`signoff`) |
 | Equalizer taps | 8 to 12 | 12 | 01 |
 | SLVT share | at most 32% | lane 0.4%, top 2.1%, routed | 13, 17 |
 | Lane starting utilization | 52% | 52.9% after the scan swap | 13 |
 | Spine and channels | at most 12 um | 11.88 um spine, 11.95 um channels | 16 (`make check-floorplan`) |
 | Static IR drop | 0.4% lane, 1.6% top | lane 0.334%; top 2.37% VDD, 2.91% VSS (fails) | 14, 17 (`signoff`) |
-| Router DRC | none | lane 0 (sign-off DRC 0); top 0 | 13, 14, 16 |
-| Power (workload) | reported | lane 22.2 mW; top not run | 14 |
+| Router and sign-off DRC | none | lane 0 and 0; top 0 and 0 | 13, 14, 16, 17 |
+| Power (workload) | reported | lane 22.2 mW; top with its eight lanes 179.4 mW | 14, 17 (`signoff`) |
 | Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 36.9 ps SS, 31.5 ps FF, insertion 256 to 293 ps; top clk 137 ps SS, 110 ps FF, insertion 465 to 602 ps (both fail) | 13, 17 (`make check-clock-tree`) |
 | Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M3 1.035, M4 0.998, M5 0.883; placement 77.4%, clock tree 90.2%, global route 99.7%; top: M2 0.940, M4 0.863, M6 0.749, M7 1.010; placement 38.4%, clock tree 52.2%, global route 56.3% (both fail) | 13, 17 (`make correlation`) |
 | Scan shift through every chain | every chain | lane 4 of 4, top 35 of 35 (lane chains through their stubs) | 13, 16 (`make check-scan`) |
