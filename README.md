@@ -15,8 +15,9 @@ The design is **not signed off**. The lane (`rpo_lane`) is: its sign-off
 run 15 at commit 7436ad3's sources gave SIGNOFF PASS with 27 checks passed.
 The top (`cerise_rpo`) is routed and written to GDS (run 16), and its first
 sign-off run (run 17) fails; its misses are listed below. RTL freeze is not
-declared. Each figure names the run that made it (runs are listed in
-`runs/README.rst`).
+declared. Each figure names the run that made it, and `runs/README.rst`
+gives each run's commit: the lane's runs 13 to 15 ran on the sources of
+7436ad3 and the top's runs 16 and 17 on those of af4ddb7.
 
 ## Targets and results
 
@@ -113,10 +114,11 @@ which runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the lane's flow through placement with its floorplan and scan
 checks, the checks' own failing cases, the top's synthesis and
 `signoff run --early` at both levels. It passed 12 of 12 steps in a clean
-clone with an empty HOME at 8dd7550 and again at af4ddb7. The layout stages after placement, the
-clock-tree, correlation and flat-timing checks and their failing cases are
-not in CI, since they need the routed levels; they run under
-`make signoff`.
+clone with an empty HOME at 8dd7550 and again at af4ddb7. The layout stages
+after placement, the clock-tree, correlation and flat-timing checks and
+their failing cases are not in CI, since they need the routed levels; they
+run under `make signoff`. The script checks for Icarus Verilog and for
+KLayout's Python module as well, and apt brings Icarus if it is missing.
 
 ## Documents
 
