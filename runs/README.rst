@@ -206,6 +206,7 @@ Records:
   its first sign-off, flat timing, clock-tree and correlation checks.
 
 A fourth clean CI run, at 8dd7550, passed all 12 steps in about 12 minutes,
-with coverage added to the function steps, and a fifth, at af4ddb7, passed
-them again. The top's mutants caught 28 of 30
+with coverage added to the function steps, a fifth, at af4ddb7, passed
+them again, and a sixth at ff4fcf5, with the tool checks for Icarus and
+KLayout, passed all 12. The top's mutants caught 28 of 30
 (93.3%) and 20 of 20 in control at d5e12ab.
