@@ -129,7 +129,7 @@ $(STAMPS)/4_place.hash: $(BUILD)/3_pdn.odb
 $(STAMPS)/5_cts.hash:   $(BUILD)/4_place.odb
 $(STAMPS)/6_grt.hash:   $(BUILD)/5_cts.odb
 $(STAMPS)/7_route.hash: $(BUILD)/6_grt.odb
-$(STAMPS)/7_eco.hash:   $(BUILD)/7_route.odb
+$(STAMPS)/7_eco.hash:   $(BUILD)/7_route.odb $(wildcard flow/settings/$(LEVEL)_eco.tcl)
 $(STAMPS)/8_finish.hash: $(BUILD)/7_eco.odb
 
 $(addprefix $(BUILD)/,$(addsuffix .odb,$(STAGES))): $(BUILD)/%.odb: $(STAMPS)/%.hash

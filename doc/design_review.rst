@@ -23,9 +23,13 @@ form is given. The physical fixes of R10 to R12 are carried by the physical
 plan (Cerise-RPO specification, section 7). Each row names the test or run
 that covers its case. A row marked passing has its test in place and passing
 at commit 215411c (the top testbench's named runs, the lane testbench, or the
-floorplan check on the placed lane). A row marked planned waits for a run that
-has not been made: IR drop needs the routed top, and the spine's congestion
-needs the top's global route.
+floorplan check on the placed lane). The physical rows were judged on the
+top's layouts: R12 on the global and detailed routes of run 16 (no
+global-route overflow, no detailed-router marker) and on the global routes of
+runs 19 to 21 (no overflow); R10 by the ``ir`` check of ``signoff`` on run 17,
+which failed (2.37% on VDD and 2.91% on VSS against the specification's
+1.6%). A row marked failing keeps its fix open; the runs are recorded under
+``runs/``.
 
 2 Findings
 ==========
@@ -107,7 +111,7 @@ The cases, their severity, their fixes and their coverage are listed below.
    |      | search could end worse than where it   |          | 4.1 and 4.2.                               | that starts near a range     |         |
    |      | started.                               |          |                                            | edge                         |         |
    +------+----------------------------------------+----------+--------------------------------------------+------------------------------+---------+
-   | R10  | With one point source per bump, a 50   | high     | Each bump is modelled as its 16 um pad,    | ``ir`` check of ``signoff``  | planned |
+   | R10  | With one point source per bump, a 50   | high     | Each bump is modelled as its 16 um pad,    | ``ir`` check of ``signoff``  | failing |
    |      | um bump cell over a sample bank        |          | the bump columns are lined up with the     | at each level with pad-sized |         |
    |      | drawing at least 3.0 mW gave at least  |          | bank strips, and the drop is split 0.4% to | sources, run record under    |         |
    |      | 2.0% IR drop in the top alone.         |          | the lane and 1.6% to the top, as in the    | ``runs/``                    |         |
@@ -125,7 +129,7 @@ The cases, their severity, their fixes and their coverage are listed below.
    |      |                                        |          | floorplan and power grid document, section |                              |         |
    |      |                                        |          | 2.                                         |                              |         |
    +------+----------------------------------------+----------+--------------------------------------------+------------------------------+---------+
-   | R12  | The 12 um spine could not carry its    | medium   | The centre and the steps are broadcast     | Global-route overflow and    | planned |
+   | R12  | The 12 um spine could not carry its    | medium   | The centre and the steps are broadcast     | Global-route overflow and    | passing |
    |      | traffic. At the cut between a lane     |          | once and each lane forms its own point     | congestion map of the top at |         |
    |      | column and the middle channel, 461     |          | from ``pt_index`` (specification, section  | its first placement and      |         |
    |      | signals (eight points, the score       |          | 4.1, and interface, sections 6.1 and 6.3). | route                        |         |

@@ -167,18 +167,23 @@ set sram_clock_pin clk
 # Global routing
 # ============================================================================
 
-# The spine is the crowded part of the top. With 0.30 and 0.20 taken off M2
-# to M5 and 0.10 off M6 and M7, the router detoured clock trunks over the
-# lanes, and the gated branches spread from 453-505 ps after the tree to
-# 487-614 ps (5th to 95th percentile of the register arrivals). These
-# figures gave 480-553 ps and no overflow.
+# The spine is the crowded part of the top, and its detailed routing is
+# most of the top's run. Run 19 took 0.20 off M2 and M3, 0.10 off M4 and M5
+# and nothing above, so that the global router would detour fewer clock
+# trunks over the lanes (run 18); the detailed router then began with 23,580
+# markers and still had 446 after 15 iterations and over three hours. From
+# run 19's placement (run 20), run 16's 0.30, 0.30, 0.20, 0.20, 0.10 and
+# 0.10 began with 18,990 and these with 14,553, both without global-route
+# overflow; a padded placement (one site each side) began with 18,160. The
+# clock balance after global routing makes up for the detours that these
+# leave.
 set grt_layer_adjustments {
-  M2  0.20
-  M3  0.20
-  M4  0.10
-  M5  0.10
-  M6  0.00
-  M7  0.00
+  M2  0.45
+  M3  0.40
+  M4  0.30
+  M5  0.25
+  M6  0.10
+  M7  0.10
 }
 set grt_congestion_iterations 50
 
@@ -210,7 +215,7 @@ set grt_hold_repair 0
 # Placed SDFHx2 and SDFHx3 cells left D pins without an access point
 set route_barred_cells  {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_*}
 # Fixed, because the router's result depends on its thread count
-set route_threads       8
+set route_threads       10
 set route_end_iteration 64
 
 # ============================================================================

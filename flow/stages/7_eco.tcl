@@ -56,6 +56,19 @@ set hold_target_ps     12
 set setup_target_ps    3
 set round_limit        3
 
+# A level may hold its unchanged cells in place while a round's new and
+# resized cells are legalized, and may run fewer rounds. Its choices stand in
+# flow/settings/LEVEL_eco.tcl, which the Makefile hashes into this stage's
+# stamp only.
+set eco_hold_placed 0
+set eco_settings flow/settings/${level}_eco.tcl
+if {[file exists $eco_settings]} {
+  source $eco_settings
+  if {[info exists eco_round_limit]} {
+    set round_limit $eco_round_limit
+  }
+}
+
 set rounds 0
 set touched_total 0
 set drc_count [count_drc_markers $build_dir/reports/7_route_drc.rpt]
@@ -80,7 +93,23 @@ while {1} {
   # Hold repair keeps 20 ps of setup, since only the next extraction shows
   # what its buffers cost once they are routed
   repair_hold $hold_margin_eco_ps 20
+
+  set locked {}
+  if {$eco_hold_placed} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
+          [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco round $rounds: [llength $locked] cells held in place"
   check_placement -verbose
   global_connect
 

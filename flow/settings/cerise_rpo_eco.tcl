@@ -1,0 +1,14 @@
+# ============================================================================
+# cerise_rpo_eco.tcl : the top's choices for the ECO stage (7_eco.tcl)
+# ============================================================================
+
+# Legalized freely, the first round of run 20's ECO (variant C) moved enough
+# neighbours of its 1,446 hold buffers to route 8,677 of the top's 17,031
+# nets again. With the unchanged cells held in place, 4,848 nets were routed
+# again, and the detailed router still began that round with 18,733 markers.
+set eco_hold_placed 1
+
+# One such round took 17 minutes of incremental global routing and then a
+# detailed route of about the length of the first one (run 20, variant C),
+# so the top runs one round; what it leaves stands in the stage's report.
+set eco_round_limit 1

@@ -1,0 +1,85 @@
+.. ============================================================================
+.. 20_top_route_speed.rst : the top's detailed routing time, and run 21
+.. ============================================================================
+
+=====================================================
+Runs 20 and 21: the top's detailed routing time
+=====================================================
+
+Run 19's detailed route began with 23,580 router markers and still had 446
+after 15 iterations and over three hours on 8 threads, when the session's
+stop ended it. Run 16 had begun with 16,693 and ended clean in 62.8 minutes.
+Between the two, the global-route layer adjustments had been lowered (to
+hold the clock trunks in the spine), the lanes had gained their own M6 and
+M7 straps, and the clock balance had added its pads.
+
+Where the cells are
+===================
+
+The top's logic lies in the spine between the two lane rows. On run 19's
+global-route database, 20 um bins of the spine band (y from 104.5 to
+118.0 um, 270 um2 a bin) hold 140 to 185 um2 of standard cells, with 5,000
+to 6,900 pins a bin, from x = 80 to 340 um; the spine's two ends are nearly
+empty. The router's late markers were on M2 to M4 (shorts, end-of-line
+keep-outs and spacing). The new lane straps reach no further than the lanes:
+the spine band holds only the top's own grid (two M6 straps, M5 and M7
+crossings), as read from run 19's grid database.
+
+Run 20: three variants from synthesis
+=====================================
+
+Each variant was built with ``make LEVEL=cerise_rpo route`` in a clean clone
+of 289a4f0 with one settings change, on the lane views of run 13, with 5
+router threads each while the three ran side by side. Placement and the tree
+of variants A and C equal run 19's (12,888 placed cells, +79.9 ps at
+placement, +34.9 ps after the tree). All three global routes ended without
+overflow.
+
+.. list-table:: Run 20 variants (global route at SS, router markers per iteration)
+   :header-rows: 1
+   :widths: 30 12 12 12 34
+
+   * - Variant
+     - Setup (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+     - Router markers
+   * - run 19: M2-M3 0.20, M4-M5 0.10, M6-M7 0
+     - +11.2
+     - -16.8
+     - -34.3
+     - 23,580, 9,113, 8,970, ... 446 after 15 iterations
+   * - A: run 16's 0.30, 0.30, 0.20, 0.20, 0.10, 0.10
+     - -33.5
+     - -41.5
+     - -67.0
+     - 18,990, 3,750 (stopped)
+   * - B: as A, placement padded one site each side
+     - -63.0
+     - -47.0
+     - -76.7
+     - 18,160 (stopped)
+   * - C: 0.45, 0.40, 0.30, 0.25, 0.10, 0.10
+     - +3.4
+     - -82.7
+     - -70.3
+     - 14,553, 1,539, 1,263, 102, 30, 0
+
+Variant C routed clean in 66.0 minutes on 5 threads (iterations of 25, 27,
+6, 3, 1 and 0.4 minutes), against run 19's unfinished three hours on 8. A and
+B were stopped once C's second iteration had ended below theirs. B's padding
+spread the spine (at most 136 um2 a bin at placement) but lost 10 ps at
+placement and 30 ps at global route, and began with more markers than C.
+
+With C's adjustments the global router detours more clock wire than with
+run 19's: the first global route read 451 to 661 ps at the clock pins, and
+the balance's three passes added 188 pads to a target of 637.5 ps (run 19:
+180 pads, target 573 ps). Hold before the ECO is correspondingly worse.
+
+Run 21
+======
+
+Run 21 is variant C with the router's thread count at 10, from synthesis on
+the committed flow. Its global route equals run 20 C's (setup +3.4 ps, hold
+-82.7 ps at SS and -70.3 ps at FF, no overflow), and its router began with
+the same 14,553 markers.
