@@ -83,3 +83,17 @@ Run 21 is variant C with the router's thread count at 10, from synthesis on
 the committed flow. Its global route equals run 20 C's (setup +3.4 ps, hold
 -82.7 ps at SS and -70.3 ps at FF, no overflow), and its router began with
 the same 14,553 markers.
+
+Its ECO (``flow/stages/7_eco.tcl`` with ``flow/settings/cerise_rpo_eco.tcl``)
+began at setup -12.9 ps (SS) and hold -60.7 ps (FF) on the routed
+extraction. Its round repaired 260 slew violations (142 cells resized, 89
+buffers) and 1,615 hold endpoints with 1,446 hold buffers. A first try on
+run 20 C's route, legalizing freely, had 8,677 nets to route again; holding
+the unchanged cells in place left 4,848. The incremental global route took
+17 minutes on one thread, and the detailed router began with 18,733
+markers, fell to 6 by about its 20th iteration and still held those 6 at its
+49th, at the last commit. Its timing after the round, the finish and the
+checks on it are open.
+
+Scan shift passes 40 of 40 chains on run 21's placement
+(``reports/21_cerise_rpo_scan_shift.txt``).

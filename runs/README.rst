@@ -197,8 +197,48 @@ commit, which holds the same sources.
      - 0
      - SS -16.8, FF -34.3
      - 0
-     - 641 (routing, 14th iteration)
+     - 446 after 15 iterations (ended by the session's stop)
      - 15,238 after the tree
+   * - 20 A
+     - 289a4f0, one setting changed
+     - cerise_rpo
+     - global route, after repair (run 16's adjustments)
+     - -33.5
+     - -192
+     - SS -41.5, FF -67.0
+     - 0
+     - 18,990 at the first iteration (stopped)
+     - 12,888 placed
+   * - 20 B
+     - 289a4f0, one setting changed
+     - cerise_rpo
+     - global route, after repair (padded placement)
+     - -63.0
+     - -506
+     - SS -47.0, FF -76.7
+     - 0
+     - 18,160 at the first iteration (stopped)
+     - 13,031 placed
+   * - 20 C
+     - 289a4f0, one setting changed
+     - cerise_rpo
+     - detailed route (0.45, 0.40, 0.30, 0.25, 0.10, 0.10)
+     - -12.9
+     - -27
+     - SS -65.3
+     - 0
+     - 0 (66.0 min on 5 threads)
+     - 12,888 placed
+   * - 21
+     - 85a3812
+     - cerise_rpo
+     - detailed route (as 20 C, 10 threads)
+     - -12.9
+     - -27
+     - SS -65.3
+     - 0
+     - 0 (36.9 min)
+     - 12,888 placed
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
@@ -227,6 +267,8 @@ Records:
 * ``18_top_clock_balance.rst``: runs 18 and 19, why the top's clock grew
   after routing, the clock balance after global routing, the lanes' grid
   for IR drop, and a detailed route that had not finished.
+* ``20_top_route_speed.rst``: runs 20 and 21, the global-route adjustments
+  that let the top's detailed route end clean, and run 21's ECO.
 
 A fourth clean CI run, at 8dd7550, passed all 12 steps in about 12 minutes,
 with coverage added to the function steps, a fifth, at af4ddb7, passed
@@ -235,4 +277,5 @@ KLayout, passed all 12. The top's mutants caught 28 of 30
 (93.3%) and 20 of 20 in control at d5e12ab.
 
 A seventh clean CI run, at 302ce55 (the clock balance, the lanes' grid and
-the new top bench), passed all 12 steps. An eighth, at 9f69ecf, passed all 12 again.
+the new top bench), passed all 12 steps. An eighth, at 9f69ecf, passed all 12 again, and a ninth, at 85a3812 (run 21's
+flow), passed all 12.

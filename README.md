@@ -15,12 +15,14 @@ The design is **not signed off**. The lane (`rpo_lane`) is: its sign-off
 run 15 at commit 7436ad3's sources gave SIGNOFF PASS with 27 checks passed.
 The top (`cerise_rpo`) was routed and written to GDS in run 16, and its
 first sign-off run (run 17) fails; its misses are listed below. The flow
-has since changed for the top's clock, IR drop and ports (runs 18 and 19),
-and run 19 was still in detailed routing at the last commit, so no
-sign-off has judged those changes yet. RTL freeze is not declared. Each
-figure names the run that made it, and `runs/README.rst` gives each run's
-commit: the lane's runs 13 to 15 ran on the sources of 7436ad3, the top's
-runs 16 and 17 on those of af4ddb7 and run 19 on bbbeb8b.
+has since changed for the top's clock, IR drop, ports and routing (runs 18
+to 21). Run 21 (flow of 85a3812) routed the top with no router marker in
+36.9 minutes; its ECO round was still in detailed routing, at 6 markers,
+at the last commit, so no sign-off has judged those changes yet. RTL
+freeze is not declared. Each figure names the run that made it, and
+`runs/README.rst` gives each run's commit: the lane's runs 13 to 15 ran on
+the sources of 7436ad3, the top's runs 16 and 17 on those of af4ddb7, run
+19 on bbbeb8b and run 21 on 85a3812.
 
 ## Targets and results
 
@@ -43,7 +45,7 @@ The specification's targets and the measured results are listed below.
 | Lane starting utilization | 52% | 52.9% after the scan swap | 13 |
 | Spine and channels | at most 12 um | 11.88 um spine, 11.95 um channels | 16 (`make check-floorplan`) |
 | Static IR drop | 0.4% lane, 1.6% top | lane 0.334%; top 2.37% VDD, 2.91% VSS (fails); the lanes' grid of run 19 read 0.91% and 1.52% in an own static solve, not sign-off | 14, 17 (`signoff`), 18 |
-| Router and sign-off DRC | none | lane 0 and 0; top 0 and 0 | 13, 14, 16, 17 |
+| Router and sign-off DRC | none | lane 0 and 0; top 0 and 0; top run 21's router 0 before the ECO, 6 during its round | 13, 14, 16, 17, 21 |
 | Power (workload) | reported | lane 22.2 mW; top with its eight lanes 179.4 mW | 14, 17 (`signoff`) |
 | Top clock after global routing (register and clock-gate pins, SS) | | run 16 flow 487 to 614 ps (5th to 95th percentile); run 19 530 to 610 ps (range) before the last of three balance passes; setup +11.2 ps, hold -16.8 ps SS and -34.3 ps FF before the ECO | 18, 19 |
 | Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 36.9 ps SS, 31.5 ps FF, insertion 256 to 293 ps; top clk 137 ps SS, 110 ps FF, insertion 465 to 602 ps (both fail) | 13, 17 (`make check-clock-tree`) |
@@ -65,22 +67,35 @@ with its LEF and Liberty views (run 15, SIGNOFF PASS).
 
 Open:
 
-* The top's next layout (run 19, flow of bbbeb8b): global routing with the
-  clock balanced and no overflow, but detailed routing had 641 markers after
-  about 3 hours and 14 iterations, against 62.8 minutes to none in
-  run 16; the lower global-route adjustments and the lanes' new M6 and M7
-  straps both load it, and which costs more is not measured. Its ECO,
-  finish, own checks and sign-off are open. The IR fix passes only in an own
-  static solve, and only because a strap lies near the line where sign-off
-  draws each lane's current; placed midway, the same straps read 1.73% and
-  1.65% (`runs/18_top_clock_balance.rst`).
-* `doc/design_review.rst` still marks R10 and R12 as planned. R12 (spine
-  traffic) was met by run 16 (global-route overflow 0, no router marker)
-  and run 19 (overflow 0); R10 (IR drop with pad-sized sources) failed in
-  run 17 and is not yet judged on run 19's grid. The clock balance
-  compensates routing detours rather than preventing them, and pads ahead
-  of single registers leave scan-input hold misses for the ECO
-  (`runs/18_top_clock_balance.rst`).
+* The top's next layout (run 21, flow of 85a3812, `runs/20_top_route_speed.rst`):
+  with global-route adjustments of 0.45, 0.40, 0.30, 0.25, 0.10 and 0.10 on
+  M2 to M7 the detailed route ended clean in 36.9 minutes on 10 threads
+  (run 19's lower adjustments still had 446 markers after three hours).
+  Before the ECO, setup read -12.9 ps and hold -65.3 ps at SS on the flow's
+  extraction. The ECO's one round added 1,446 hold buffers, rerouted 4,848
+  nets and was still in detailed routing at 6 markers after 49 iterations
+  at the last commit; its timing, the finish, the own checks on the routed
+  top and sign-off are open. Scan shift passes 40 of 40 chains on run 21's
+  placement. The IR fix passes only in an own static solve, and only
+  because a strap lies near the line where sign-off draws each lane's
+  current; placed midway, the same straps read 1.73% and 1.65%
+  (`runs/18_top_clock_balance.rst`). The stronger adjustments detour more
+  clock wire, and the balance pads more (188 pads to a target of 637.5 ps
+  against run 19's 180 to 573 ps).
+* In `doc/design_review.rst`, R12 (spine traffic) passes on run 16 (no
+  overflow, no router marker) and runs 19 to 21 (no overflow); R10 (IR drop
+  with pad-sized sources) fails on run 17 and is not yet judged on the
+  lanes' new grid. The clock balance compensates routing detours rather
+  than preventing them, and pads ahead of single registers leave
+  scan-input hold misses for the ECO (`runs/18_top_clock_balance.rst`).
+* The ECO stage at the top holds unchanged cells in place and runs one
+  round (`flow/settings/cerise_rpo_eco.tcl`): a round costs 17 minutes of
+  incremental global routing and a detailed route of about the first one's
+  length, and the router's last markers around the new buffers take most
+  of it. The lane keeps its own ECO settings, but its stamps no longer
+  match the stage scripts, so `make LEVEL=rpo_lane` would run its stages
+  again (with the same settings; a rebuild on bbbeb8b's flow gave run 13's
+  views unchanged).
 * The top (runs 16 and 17): routed with no DRC marker and written to GDS,
   but its first `signoff run` fails. The clock tree's skew grew to 137 ps at
   SS after routing (445 ps of mean insertion estimated, 542 ps routed), and
@@ -140,7 +155,7 @@ which runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the lane's flow through placement with its floorplan and scan
 checks, the checks' own failing cases, the top's synthesis and
 `signoff run --early` at both levels. It passed 12 of 12 steps in a clean
-clone with an empty HOME at 8dd7550, af4ddb7, ff4fcf5, 302ce55 and 9f69ecf. The layout stages
+clone with an empty HOME at 8dd7550, af4ddb7, ff4fcf5, 302ce55, 9f69ecf and 85a3812. The layout stages
 after placement, the clock-tree, correlation and flat-timing checks and
 their failing cases are not in CI, since they need the routed levels; they
 run under `make signoff`. The script checks for Icarus Verilog and for
