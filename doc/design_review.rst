@@ -26,10 +26,11 @@ at commit 215411c (the top testbench's named runs, the lane testbench, or the
 floorplan check on the placed lane). The physical rows were judged on the
 top's layouts: R12 on the global and detailed routes of run 16 (no
 global-route overflow, no detailed-router marker) and on the global routes of
-runs 19 to 21 (no overflow); R10 by the ``ir`` check of ``signoff`` on run 17,
-which failed (2.37% on VDD and 2.91% on VSS against the specification's
-1.6%). A row marked failing keeps its fix open; the runs are recorded under
-``runs/``.
+runs 19 to 21 (no overflow); R10 by the ``ir`` check of ``signoff``, which
+failed on run 17 (2.37% on VDD and 2.91% on VSS against the specification's
+1.6%) and passed on run 22 with the lanes' M6 and M7 straps (0.91% and
+1.52%). Run 22 judged run 21's route finished without its ECO, by a partial
+sign-off run; the runs are recorded under ``runs/``.
 
 2 Findings
 ==========
@@ -111,7 +112,7 @@ The cases, their severity, their fixes and their coverage are listed below.
    |      | search could end worse than where it   |          | 4.1 and 4.2.                               | that starts near a range     |         |
    |      | started.                               |          |                                            | edge                         |         |
    +------+----------------------------------------+----------+--------------------------------------------+------------------------------+---------+
-   | R10  | With one point source per bump, a 50   | high     | Each bump is modelled as its 16 um pad,    | ``ir`` check of ``signoff``  | failing |
+   | R10  | With one point source per bump, a 50   | high     | Each bump is modelled as its 16 um pad,    | ``ir`` check of ``signoff``  | passing |
    |      | um bump cell over a sample bank        |          | the bump columns are lined up with the     | at each level with pad-sized |         |
    |      | drawing at least 3.0 mW gave at least  |          | bank strips, and the drop is split 0.4% to | sources, run record under    |         |
    |      | 2.0% IR drop in the top alone.         |          | the lane and 1.6% to the top, as in the    | ``runs/``                    |         |

@@ -91,9 +91,64 @@ buffers) and 1,615 hold endpoints with 1,446 hold buffers. A first try on
 run 20 C's route, legalizing freely, had 8,677 nets to route again; holding
 the unchanged cells in place left 4,848. The incremental global route took
 17 minutes on one thread, and the detailed router began with 18,733
-markers, fell to 6 by about its 20th iteration and still held those 6 at its
-49th, at the last commit. Its timing after the round, the finish and the
-checks on it are open.
+markers and fell to 6 by about its 20th iteration. Its 49th iteration then
+ran for about 40 minutes on 10 threads with no line in its log after 90%,
+and the stage was ended by hand. Run 21 has therefore no ECO database, and
+the ECO's timing, the finish and the checks on them are open. The ECO as it
+stands does not serve the top: 1,446 hold buffers in the crowded spine
+cost a detailed route as long as the first, and the router's last markers
+around them did not clear.
 
 Scan shift passes 40 of 40 chains on run 21's placement
 (``reports/21_cerise_rpo_scan_shift.txt``).
+
+Run 22: a partial sign-off of run 21's route
+============================================
+
+To have sign-off's reading of the new grid and tree, run 21's routed
+database (``7_route.odb`` and its SPEF) was finished without an ECO in a
+scratch clone of fd64a71 (``8_finish.tcl`` run by hand on a copy named as
+the ECO's checkpoint) and judged by ``signoff run --only
+ir,clocks,electrical,slack,parasitics``
+(``reports/22_cerise_rpo_signoff_partial.txt``). This is not the flow's
+product, since the ECO is missing, and no other check ran.
+
+.. list-table:: Run 22 (sign-off, run 21's route without ECO)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - ir
+     - passes: 0.91% on VDD (6.37 mV) and 1.52% on VSS (10.6 mV) against
+       1.6%, worst over lane 3; run 17 read 2.37% and 2.91%. These equal
+       the own static solve of run 18.
+   * - clocks
+     - port skew passes; clock-pin slew at TT fails, 260 ps against 60 at
+       ``u_replay.column_valid[0]/CLK``, 56 of 2,851 pins (run 17: 354 ps,
+       55 pins). That leaf (``clknet_3_2__leaf_clk_regs``) joins 13 pins
+       from x = 73 to 214 um.
+   * - slack
+     - setup -201.8 ps at SS from ``u_core_reset_sync.stage2`` to the
+       enable of ``u_search.u_combine_gate`` (75 endpoints); hold -72.7 ps
+       at SS and -67.6 ps at FF (753 endpoints at FF) with no ECO
+   * - electrical
+     - 982 pins over the 0.32 ns slew limit at SS (worst 0.88 ns on the
+       reset's distribution), one pin over its capacitance limit
+   * - parasitics
+     - passes
+
+The setup miss (``reports/22_cerise_rpo_reset_gate_path.rpt``) is the one
+of run 17. Its launch clock passes fifteen BUFx16f delay buffers that the
+tree builder put on the register branch, so the reset synchronizer's
+clock pin is reached at 652 ps against the clock gate's 346 ps, and the
+synchronized reset then takes 0.97 ns from that clock pin through its
+distribution (OA21, INVx8 with fanout 25, two BUFx24 with fanouts 38 and
+17, NAND2) to the gate's enable. The flow's own
+timing after routing (-12.9 ps) does not show this path; why is not found.
+A registered copy of the reset near the search's clock gates is an RTL
+change, and is not made here.
+
+The routed picture (``img/cerise_rpo_route_run21.png``) shows the spine's
+M6 and the vertical M7 that carries the result and status ports from the
+spine to the south edge over lanes 1, 2, 5 and 6.

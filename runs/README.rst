@@ -239,6 +239,26 @@ commit, which holds the same sources.
      - 0
      - 0 (36.9 min)
      - 12,888 placed
+   * - 21
+     - 85a3812
+     - cerise_rpo
+     - ECO round (ended by hand in the router's 49th iteration)
+     - -12.9 before
+     -
+     - FF -60.7 before; 1,446 hold buffers
+     -
+     - 6 from about the 20th iteration
+     -
+   * - 22
+     - scratch clone of fd64a71
+     - cerise_rpo
+     - ``signoff --only ir,clocks,electrical,slack,parasitics`` on run 21's route without ECO
+     - -201.8
+     -
+     - SS -72.7, FF -67.6
+     -
+     -
+     - IR 0.91% VDD, 1.52% VSS (pass)
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
@@ -267,8 +287,9 @@ Records:
 * ``18_top_clock_balance.rst``: runs 18 and 19, why the top's clock grew
   after routing, the clock balance after global routing, the lanes' grid
   for IR drop, and a detailed route that had not finished.
-* ``20_top_route_speed.rst``: runs 20 and 21, the global-route adjustments
-  that let the top's detailed route end clean, and run 21's ECO.
+* ``20_top_route_speed.rst``: runs 20 to 22, the global-route adjustments
+  that let the top's detailed route end clean, run 21's ECO that did not
+  finish, and a partial sign-off of run 21's route.
 
 A fourth clean CI run, at 8dd7550, passed all 12 steps in about 12 minutes,
 with coverage added to the function steps, a fifth, at af4ddb7, passed

@@ -17,12 +17,15 @@ The top (`cerise_rpo`) was routed and written to GDS in run 16, and its
 first sign-off run (run 17) fails; its misses are listed below. The flow
 has since changed for the top's clock, IR drop, ports and routing (runs 18
 to 21). Run 21 (flow of 85a3812) routed the top with no router marker in
-36.9 minutes; its ECO round was still in detailed routing, at 6 markers,
-at the last commit, so no sign-off has judged those changes yet. RTL
-freeze is not declared. Each figure names the run that made it, and
-`runs/README.rst` gives each run's commit: the lane's runs 13 to 15 ran on
-the sources of 7436ad3, the top's runs 16 and 17 on those of af4ddb7, run
-19 on bbbeb8b and run 21 on 85a3812.
+36.9 minutes, but its ECO round did not finish (the router stalled at 6
+markers), so the flow has no finished top on that route. A partial sign-off
+of run 21's route finished without the ECO (run 22) passes IR drop and
+port skew, and still fails setup on a reset-to-clock-gate path, hold, slew
+and clock slew. RTL freeze is not declared. Each figure names the run that
+made it, and `runs/README.rst` gives each run's commit: the lane's runs 13
+to 15 ran on the sources of 7436ad3, the top's runs 16 and 17 on those of
+af4ddb7, run 19 on bbbeb8b, run 21 on 85a3812 and run 22 on a scratch
+clone of fd64a71.
 
 ## Targets and results
 
@@ -32,7 +35,7 @@ The specification's targets and the measured results are listed below.
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV, extracted | 850 MHz (1,176 ps) | lane +8.8 ps (func), +6,622 ps (shift) | 14, 15 (`signoff`) |
 | Lane hold, extracted, both modes | no violation | +31.6 ps SS, +23.1 ps TT, +2.3 ps FF | 14, 15 (`signoff`) |
-| Top setup and hold, both modes, SS and FF, extracted | no violation | setup -244 ps at SS (func); hold -97.7 ps at SS, -79.8 ps at FF (both modes) | 17 (`signoff`) |
+| Top setup and hold, both modes, SS and FF, extracted | no violation | setup -244 ps at SS (func); hold -97.7 ps at SS, -79.8 ps at FF (both modes); run 21's route without ECO: setup -201.8 ps at SS (reset into a clock-gate enable), hold -72.7 ps SS, -67.6 ps FF | 17, 22 (`signoff`) |
 | Flat timing across the hierarchy | no violation | func: setup -45.6 ps SS, hold -89.9 ps SS, -65.6 ps FF; shift: hold +3.6 ps SS, -8.1 ps FF | 17 (`make flat-timing`) |
 | Window interval | at most 4,150 cycles | 4,145 | top bench `+test=workload` (run 15's bench at the top, CI) |
 | Turnaround, last sample to next pass | at most 54 cycles | 50 | top bench `+test=workload` |
@@ -44,7 +47,7 @@ The specification's targets and the measured results are listed below.
 | SLVT share | at most 32% | lane 0.4%, top 2.1%, routed | 13, 17 |
 | Lane starting utilization | 52% | 52.9% after the scan swap | 13 |
 | Spine and channels | at most 12 um | 11.88 um spine, 11.95 um channels | 16 (`make check-floorplan`) |
-| Static IR drop | 0.4% lane, 1.6% top | lane 0.334%; top 2.37% VDD, 2.91% VSS (fails); the lanes' grid of run 19 read 0.91% and 1.52% in an own static solve, not sign-off | 14, 17 (`signoff`), 18 |
+| Static IR drop | 0.4% lane, 1.6% top | lane 0.334%; top 2.37% VDD, 2.91% VSS (run 17, fails); with the lanes' M6 and M7 straps 0.91% VDD, 1.52% VSS (passes; run 21's route without ECO) | 14, 17, 22 (`signoff`) |
 | Router and sign-off DRC | none | lane 0 and 0; top 0 and 0; top run 21's router 0 before the ECO, 6 during its round | 13, 14, 16, 17, 21 |
 | Power (workload) | reported | lane 22.2 mW; top with its eight lanes 179.4 mW | 14, 17 (`signoff`) |
 | Top clock after global routing (register and clock-gate pins, SS) | | run 16 flow 487 to 614 ps (5th to 95th percentile); run 19 530 to 610 ps (range) before the last of three balance passes; setup +11.2 ps, hold -16.8 ps SS and -34.3 ps FF before the ECO | 18, 19 |
@@ -72,22 +75,35 @@ Open:
   M2 to M7 the detailed route ended clean in 36.9 minutes on 10 threads
   (run 19's lower adjustments still had 446 markers after three hours).
   Before the ECO, setup read -12.9 ps and hold -65.3 ps at SS on the flow's
-  extraction. The ECO's one round added 1,446 hold buffers, rerouted 4,848
-  nets and was still in detailed routing at 6 markers after 49 iterations
-  at the last commit; its timing, the finish, the own checks on the routed
-  top and sign-off are open. Scan shift passes 40 of 40 chains on run 21's
-  placement. The IR fix passes only in an own static solve, and only
-  because a strap lies near the line where sign-off draws each lane's
-  current; placed midway, the same straps read 1.73% and 1.65%
-  (`runs/18_top_clock_balance.rst`). The stronger adjustments detour more
-  clock wire, and the balance pads more (188 pads to a target of 637.5 ps
-  against run 19's 180 to 573 ps).
+  extraction. The ECO's one round added 1,446 hold buffers and rerouted
+  4,848 nets; its detailed route fell to 6 markers and then stalled in its
+  49th iteration, and was ended by hand, so there is no ECO database, no
+  finish, no own checks on a finished top and no whole sign-off run. The
+  ECO does not serve the top as it stands: the hold misses need fixing
+  nearer their cause (the clock balance and the tree) rather than by
+  1,446 buffers in the crowded spine. Scan shift passes 40 of 40 chains on
+  run 21's placement. Its routed picture is
+  `runs/img/cerise_rpo_route_run21.png`.
+* Run 22, a partial sign-off (`ir`, `clocks`, `electrical`, `slack`,
+  `parasitics`) of run 21's route finished without its ECO: IR drop
+  passes (0.91% and 1.52%) and port skew passes; setup misses by 201.8 ps
+  from the core reset synchronizer into the search's clock-gate enable
+  (the synchronizer's clock passes fifteen delay buffers of the tree and
+  reaches it 306 ps after the gate's, then 0.97 ns of reset distribution;
+  the flow's own timing does not show this path, and why is not found; a
+  registered reset near the gates is an RTL change not made here); hold
+  misses by 72.7 ps at SS and 67.6 ps at FF without the ECO; 982 pins are
+  over the slew limit; one leaf of the clock tree spans 141 um and gives
+  260 ps of clock slew at TT against 60.
 * In `doc/design_review.rst`, R12 (spine traffic) passes on run 16 (no
-  overflow, no router marker) and runs 19 to 21 (no overflow); R10 (IR drop
-  with pad-sized sources) fails on run 17 and is not yet judged on the
-  lanes' new grid. The clock balance compensates routing detours rather
-  than preventing them, and pads ahead of single registers leave
-  scan-input hold misses for the ECO (`runs/18_top_clock_balance.rst`).
+  overflow, no router marker) and runs 19 to 21 (no overflow), and R10 (IR
+  drop with pad-sized sources) passes on run 22, a partial sign-off of a
+  layout without its ECO. The IR fix rests on a strap lying near the line
+  where sign-off draws each lane's current; placed midway, the same straps
+  read 1.73% and 1.65% in the own solve. The clock balance compensates
+  routing detours rather than preventing them, and the stronger
+  adjustments detour more (188 pads to a target of 637.5 ps against run
+  19's 180 to 573 ps).
 * The ECO stage at the top holds unchanged cells in place and runs one
   round (`flow/settings/cerise_rpo_eco.tcl`): a round costs 17 minutes of
   incremental global routing and a detailed route of about the first one's
