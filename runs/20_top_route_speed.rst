@@ -145,9 +145,21 @@ clock pin is reached at 652 ps against the clock gate's 346 ps, and the
 synchronized reset then takes 0.97 ns from that clock pin through its
 distribution (OA21, INVx8 with fanout 25, two BUFx24 with fanouts 38 and
 17, NAND2) to the gate's enable. The flow's own
-timing after routing (-12.9 ps) does not show this path; why is not found.
-A registered copy of the reset near the search's clock gates is an RTL
-change, and is not made here.
+timing after routing does not show this path: on run 21's ``7_route.odb``
+and SPEF it reads +4.6 ps with the same Liberty views, SDC and derates
+(dmp_ceff_elmore; arnoldi gives -30.7 ps, prima +6.6 ps). The wire
+capacitances along the path equal sign-off's, but its resistances do not:
+the net behind ``wire872`` sums 4,084 ohm over 78 resistors in the flow's
+SPEF against 6,065 ohm over 117 in sign-off's SS SPEF, and over the whole
+top the flow's SPEF holds 6.36 Mohm in 120,856 resistors against 9.92 Mohm
+in 188,888 (64%). The extra resistors look like vias, which the flow's
+OpenRCX extraction with the kit's rules does not give their own
+resistance; that was not confirmed further. So the flow times the top's
+long, wire-dominated stages up to 42% faster than sign-off (``wire872``
+138 ps against 197 ps), and repairs against the wrong figures; this is the
+resistance side of requirement 8's correlation, which so far compared
+capacitance only. A registered copy of the reset near the search's clock
+gates is an RTL change, and is not made here.
 
 The routed picture (``img/cerise_rpo_route_run21.png``) shows the spine's
 M6 and the vertical M7 that carries the result and status ports from the

@@ -90,8 +90,12 @@ Open:
   from the core reset synchronizer into the search's clock-gate enable
   (the synchronizer's clock passes fifteen delay buffers of the tree and
   reaches it 306 ps after the gate's, then 0.97 ns of reset distribution;
-  the flow's own timing does not show this path, and why is not found; a
-  registered reset near the gates is an RTL change not made here); hold
+  a registered reset near the gates is an RTL change not made here). The
+  flow reads that path at +4.6 ps: its extraction has sign-off's wire
+  capacitance but 64% of its resistance over the top (6.36 against
+  9.92 Mohm, 120,856 against 188,888 resistors, apparently the vias), so
+  the flow times long wire-dominated stages up to 42% fast and repairs
+  against the wrong figures (`runs/20_top_route_speed.rst`); hold
   misses by 72.7 ps at SS and 67.6 ps at FF without the ECO; 982 pins are
   over the slew limit; one leaf of the clock tree spans 141 um and gives
   260 ps of clock slew at TT against 60.
@@ -171,7 +175,7 @@ which runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the lane's flow through placement with its floorplan and scan
 checks, the checks' own failing cases, the top's synthesis and
 `signoff run --early` at both levels. It passed 12 of 12 steps in a clean
-clone with an empty HOME at 8dd7550, af4ddb7, ff4fcf5, 302ce55, 9f69ecf and 85a3812. The layout stages
+clone with an empty HOME at 8dd7550, af4ddb7, ff4fcf5, 302ce55, 9f69ecf, 85a3812 and 1a991d0. The layout stages
 after placement, the clock-tree, correlation and flat-timing checks and
 their failing cases are not in CI, since they need the routed levels; they
 run under `make signoff`. The script checks for Icarus Verilog and for
