@@ -155,7 +155,7 @@ top the flow's SPEF holds 6.36 Mohm in 120,856 resistors against 9.92 Mohm
 in 188,888 (64%). The extra resistors look like vias, which the flow's
 OpenRCX extraction with the kit's rules does not give their own
 resistance; that was not confirmed further. So the flow times the top's
-long, wire-dominated stages up to 42% faster than sign-off (``wire872``
+long, wire-dominated stages shorter than sign-off, by up to 30% (``wire872``
 138 ps against 197 ps), and repairs against the wrong figures; this is the
 resistance side of requirement 8's correlation, which so far compared
 capacitance only. A registered copy of the reset near the search's clock

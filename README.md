@@ -94,7 +94,7 @@ Open:
   flow reads that path at +4.6 ps: its extraction has sign-off's wire
   capacitance but 64% of its resistance over the top (6.36 against
   9.92 Mohm, 120,856 against 188,888 resistors, apparently the vias), so
-  the flow times long wire-dominated stages up to 42% fast and repairs
+  the flow times long wire-dominated stages up to 30% short and repairs
   against the wrong figures (`runs/20_top_route_speed.rst`); hold
   misses by 72.7 ps at SS and 67.6 ps at FF without the ECO; 982 pins are
   over the slew limit; one leaf of the clock tree spans 141 um and gives
