@@ -10,5 +10,7 @@ set eco_hold_placed 1
 
 # One such round took 17 minutes of incremental global routing and then a
 # detailed route of about the length of the first one (run 20, variant C),
-# so the top runs one round; what it leaves stands in the stage's report.
+# so the top runs one round. In run 21 that round's router fell to 6
+# markers and then stalled in its 49th iteration, so this does not yet give
+# the top a finished ECO: the hold misses need a fix at the tree.
 set eco_round_limit 1

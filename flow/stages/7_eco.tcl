@@ -54,19 +54,24 @@ set hold_before  [sta::worst_slack -min -corner fast]
 set hold_margin_eco_ps 15
 set hold_target_ps     12
 set setup_target_ps    3
-set round_limit        3
 
 # A level may hold its unchanged cells in place while a round's new and
 # resized cells are legalized, and may run fewer rounds. Its choices stand in
 # flow/settings/LEVEL_eco.tcl, which the Makefile hashes into this stage's
 # stamp only.
+set eco_round_limit 3
 set eco_hold_placed 0
 set eco_settings flow/settings/${level}_eco.tcl
 if {[file exists $eco_settings]} {
   source $eco_settings
-  if {[info exists eco_round_limit]} {
-    set round_limit $eco_round_limit
-  }
+}
+
+# A cell is unchanged when it keeps the location and master recorded in
+# places before the round's repairs
+proc unchanged_cell {places inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $places $name] &&
+                [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
 }
 
 set rounds 0
@@ -76,7 +81,7 @@ while {1} {
   set setup_wns [sta::worst_slack -max -corner slow]
   set hold_wns  [sta::worst_slack -min -corner fast]
   puts [format "eco round %d: setup WNS %.1f ps (SS), hold WNS %.1f ps (FF)" $rounds $setup_wns $hold_wns]
-  if {($setup_wns >= $setup_target_ps && $hold_wns >= $hold_target_ps) || $rounds == $round_limit} {
+  if {($setup_wns >= $setup_target_ps && $hold_wns >= $hold_target_ps) || $rounds == $eco_round_limit} {
     break
   }
   incr rounds
@@ -97,9 +102,7 @@ while {1} {
   set locked {}
   if {$eco_hold_placed} {
     foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
-          [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED" && [unchanged_cell $places $inst]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
@@ -116,9 +119,7 @@ while {1} {
   # Every net of a new, moved or resized cell is routed again
   set touched [dict create]
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] &&
-        [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[unchanged_cell $places $inst]} {
       continue
     }
     foreach iterm [$inst getITerms] {
