@@ -299,4 +299,4 @@ KLayout, passed all 12. The top's mutants caught 28 of 30
 
 A seventh clean CI run, at 302ce55 (the clock balance, the lanes' grid and
 the new top bench), passed all 12 steps. An eighth, at 9f69ecf, passed all 12 again, and a ninth, at 85a3812 (run 21's
-flow), passed all 12, and a tenth, at 1a991d0, passed all 12 again.
+flow), passed all 12, a tenth, at 1a991d0, passed all 12 again, and an eleventh, at 5538939 (the ECO refactor), passed all 12.
