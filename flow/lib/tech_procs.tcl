@@ -42,10 +42,22 @@ proc direction_rc {layers} {
 # Signal estimates average the level's routing layers, clock estimates the
 # layers named in rc_clock_layers.
 proc set_tech_rc {} {
-  global rc_layers min_routing_layer max_routing_layer rc_clock_layers
+  global rc_layers min_routing_layer max_routing_layer rc_clock_layers via_layers via_rc
   foreach layer $rc_layers {
     lassign [level_layer_rc $layer] resistance capacitance
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+
+  # Vias: set_layer_rc also gives the cut layer its resistance in the
+  # database, where OpenRCX reads it. It is read back in ohm, so that a
+  # session without Liberty's kohm unit cannot set 1/1000 of it unseen.
+  set tech [ord::get_db_tech]
+  foreach via $via_layers {
+    set_layer_rc -via $via -resistance $via_rc($via)
+    set ohm [[$tech findLayer $via] getResistance]
+    if {abs($ohm - 1000.0 * $via_rc($via)) > 1e-3 * 1000.0 * $via_rc($via)} {
+      error "set_tech_rc: $via reads $ohm ohm, not [expr {1000.0 * $via_rc($via)}]"
+    }
   }
 
   set first [lsearch -exact $rc_layers $min_routing_layer]

@@ -10,6 +10,7 @@ set kit      $::env(FLOW_HOME)/platforms/asap7
 set out_dir  [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]
 set rc_rules $kit/rcx_patterns.rules
 set tech_lef $kit/lef/asap7_tech_1x_201209.lef
+set kit_rc   $kit/setRC.tcl
 
 file mkdir $out_dir
 
@@ -25,6 +26,7 @@ proc need_file {path} {
 
 need_file $tech_lef
 need_file $rc_rules
+need_file $kit_rc
 
 # ----------------------------------------------------------------------------
 # Flavours, corners and files
@@ -334,6 +336,33 @@ foreach name $rc_layers {
 }
 
 # ----------------------------------------------------------------------------
+# Via resistance
+# ----------------------------------------------------------------------------
+
+# The tech LEF gives the cut layers no resistance, so OpenRCX gave each via
+# about 0.5 ohm. Sign-off takes the kit's via resistances (the sign-off
+# command's manual, timing checks: via resistance as for the IR check), which
+# the kit states only in its set_layer_rc lines. They are read from there, in
+# kohm per cut. The kit's wire values beside them are not used: the flow's
+# own come from OpenRCX above.
+set via_layers {}
+set channel [open $kit_rc]
+foreach text [split [read $channel] \n] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(V\d)\s+-resistance\s+(\S+)\s*$} $text -> via value]} {
+    if {![string is double -strict $value] || $value <= 0} { fail "via $via: resistance $value in $kit_rc" }
+    set via_rc($via) $value
+    lappend via_layers $via
+  } elseif {[regexp -- {-via} $text]} {
+    fail "unparsed via line in $kit_rc: $text"
+  }
+}
+close $channel
+foreach name [lrange $rc_layers 0 end-1] {
+  set via V[string range $name 1 end]
+  if {$via ni $via_layers} { fail "no resistance for $via in $kit_rc" }
+}
+
+# ----------------------------------------------------------------------------
 # Tracks
 # ----------------------------------------------------------------------------
 
@@ -468,6 +497,13 @@ lappend lines [line rc_layers [list $rc_layers]]
 foreach name $rc_layers {
   lappend lines [line layer_rc($name) [list $layer_rc($name)]]
   lappend lines [line layer_top_rc($name) [list $layer_top_rc($name)]]
+}
+lappend lines ""
+
+lappend lines $thin "# Via resistance (kohm per cut, the kit's)" $thin ""
+lappend lines [line via_layers [list $via_layers]]
+foreach via $via_layers {
+  lappend lines [line via_rc($via) $via_rc($via)]
 }
 lappend lines ""
 
