@@ -121,8 +121,13 @@ set block [ord::get_db_block]
 # Register arrivals
 # ============================================================================
 
-# Late arrival at every register clock pin, by clock, from the timer
+source flow/stages/clock_balance.tcl
+
+# Late arrival at every register clock pin, by clock, from the timer. Flops
+# that the tree stage clocks early on purpose (early_clock_insts) are listed
+# apart and left out of the skew.
 set db [ord::get_db]
+set early_pins {}
 set arrivals [dict create]
 set macro_pins {}
 set clock_pins [all_registers -edge_triggered -clock_pins]
@@ -151,7 +156,9 @@ foreach pin $clock_pins {
   }
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
-  if {[[$db findMaster $master] isBlock]} {
+  if {[early_clock_inst [get_full_name $cell]]} {
+    lappend early_pins [list $pin_name $clock $arrival]
+  } elseif {[[$db findMaster $master] isBlock]} {
     lappend macro_pins [list [get_full_name $cell] $master $clock $arrival [get_property $pin lib_pin_name]]
   } else {
     dict lappend arrivals $clock $arrival
@@ -178,12 +185,14 @@ dict for {clock values} $arrivals {
     [format "%.1f ps over %d registers (at most %.1f), insertion %.1f to %.1f ps, mean %.1f" \
       $skew [llength $values] $skew_limit_ps $low $high $mean]
 }
+foreach entry $early_pins {
+  lassign $entry pin_name clock arrival
+  puts $report [format "%-40s %8s %10.1f ps, clocked early on purpose" $pin_name $clock $arrival]
+}
 
 # ============================================================================
 # Macros
 # ============================================================================
-
-source flow/stages/clock_balance.tcl
 
 # A hardened block's registers sit behind its own tree, whose insertion its
 # Liberty view gives as max_clock_tree_path. Their arrival is compared with

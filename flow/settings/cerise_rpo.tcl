@@ -163,6 +163,13 @@ set cts_wire_layer M7
 set sram_masters   {}
 set sram_clock_pin clk
 
+# The core reset synchronizer's last stage drives every clock gate's enable.
+# On the register tree, behind the delay cells that match the lanes'
+# insertion, it launched 306 ps after the gates' clock and missed their
+# setup by 202 ps at sign-off (run 22), so it is clocked from the nearest
+# gate's net.
+set early_clock_insts {u_core_reset_sync.stage2}
+
 # ============================================================================
 # Global routing
 # ============================================================================
@@ -171,10 +178,11 @@ set sram_clock_pin clk
 # most of the top's run. Run 19 took 0.20 off M2 and M3, 0.10 off M4 and M5
 # and nothing above, so that the global router would detour fewer clock
 # trunks over the lanes (run 18); the detailed router then began with 23,580
-# markers and still had 446 after 15 iterations and over three hours. From
-# run 19's placement (run 20), run 16's 0.30, 0.30, 0.20, 0.20, 0.10 and
-# 0.10 began with 18,990 and these with 14,553, both without global-route
-# overflow; a padded placement (one site each side) began with 18,160. The
+# markers and still had 446 after 15 iterations and over three hours. Run
+# 20 built run 19's design again from synthesis with one setting changed:
+# run 16's 0.30, 0.30, 0.20, 0.20, 0.10 and 0.10 began with 18,990 markers
+# and these with 14,553, both without global-route overflow, and a padded
+# placement (one site each side) began with 18,160. The
 # clock balance after global routing makes up for the detours that these
 # leave.
 set grt_layer_adjustments {
@@ -194,12 +202,14 @@ set clock_routing_layers M6-M7
 
 # Early branches of the routed clk tree are padded up to the 95th
 # percentile of the register arrivals, the lanes counted with their own
-# insertion. A pad reads about 33 ps at SS.
+# insertion. A pad reads about 33 ps at SS. Run 21's third pass still added
+# 61 pads, with the earliest sink 99 ps before the target, so five passes
+# are allowed.
 set clock_balance_clocks    {clk}
 set clock_balance_target    p0.95
 set clock_balance_buffer    BUFx4_ASAP7_75t_L
 set clock_balance_pad_ps    35
-set clock_balance_passes    3
+set clock_balance_passes    5
 set clock_balance_max_cells 400
 
 # Hold repair on global-route parasitics reroutes every buffer it adds, and

@@ -14,3 +14,8 @@ set eco_hold_placed 1
 # markers and then stalled in its 49th iteration, so this does not yet give
 # the top a finished ECO: the hold misses need a fix at the tree.
 set eco_round_limit 1
+
+# The router's markers stood at 6 from about the 20th iteration of that
+# round, so the top's ECO route stops after 30 iterations and leaves what
+# remains to the DRC count.
+set eco_route_end_iteration 30

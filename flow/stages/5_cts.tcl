@@ -78,6 +78,35 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Early clock pins
+# ----------------------------------------------------------------------------
+
+# Flops named in early_clock_insts leave the net here as well, and go onto
+# the net of the nearest clock gate once the tree stands, so that they
+# launch with the gates' clock and ahead of the register tree.
+set early_clock_pins {}
+if {[info exists early_clock_insts]} {
+  foreach pattern $early_clock_insts {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "early clock: [$inst getName] has no connected CLK pin"
+      }
+      lappend early_clock_pins $iterm
+      $iterm disconnect
+      incr found
+    }
+    if {$found == 0} {
+      error "early clock: no instance matches $pattern"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
@@ -163,6 +192,45 @@ foreach iterm $sram_clock_pins {
   $iterm connect $sram_net
   puts [format "%s/%s on %s, beside %s, %.1f um away" [[$iterm getInst] getName] $sram_clock_pin \
     [$sram_net getName] [$best_inst getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# ----------------------------------------------------------------------------
+# Early clock pins onto the gates' nets
+# ----------------------------------------------------------------------------
+
+if {[llength $early_clock_pins] > 0} {
+  set gate_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    if {[$pin getNet] ne "NULL"} {
+      lappend gate_pins $pin
+    }
+  }
+  if {[llength $gate_pins] == 0} {
+    error "early clock: no clock gate on the tree"
+  }
+  foreach iterm $early_clock_pins {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best_pin NULL
+    set best_distance 1e30
+    foreach pin $gate_pins {
+      set gate_box [[$pin getInst] getBBox]
+      set distance [expr {abs(([$gate_box xMin] + [$gate_box xMax]) / 2 - $x) +
+                          abs(([$gate_box yMin] + [$gate_box yMax]) / 2 - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_pin $pin
+      }
+    }
+    $iterm connect [$best_pin getNet]
+    puts [format "%s/CLK on %s, with %s, %.1f um away" [[$iterm getInst] getName] [[$best_pin getNet] getName] \
+      [[$best_pin getInst] getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -56,11 +56,13 @@ set hold_target_ps     12
 set setup_target_ps    3
 
 # A level may hold its unchanged cells in place while a round's new and
-# resized cells are legalized, and may run fewer rounds. Its choices stand in
+# resized cells are legalized, and may run fewer rounds or router
+# iterations. Its choices stand in
 # flow/settings/LEVEL_eco.tcl, which the Makefile hashes into this stage's
 # stamp only.
 set eco_round_limit 3
 set eco_hold_placed 0
+set eco_route_end_iteration $route_end_iteration
 set eco_settings flow/settings/${level}_eco.tcl
 if {[file exists $eco_settings]} {
   source $eco_settings
@@ -139,7 +141,7 @@ while {1} {
   puts "eco round $rounds: [dict size $touched] nets to route again"
 
   global_route -end_incremental -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
-  detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/7_eco_drc.rpt -verbose 1
+  detailed_route -droute_end_iter $eco_route_end_iteration -output_drc $build_dir/reports/7_eco_drc.rpt -verbose 1
 
   set drc_count [count_drc_markers $build_dir/reports/7_eco_drc.rpt]
 

@@ -53,6 +53,20 @@ proc clock_tree_input {inst} {
   return NULL
 }
 
+# Flops that the tree stage clocked early on purpose (early_clock_insts)
+proc early_clock_inst {name} {
+  global early_clock_insts
+  if {![info exists early_clock_insts]} {
+    return 0
+  }
+  foreach pattern $early_clock_insts {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # ----------------------------------------------------------------------------
 # Balancing
 # ----------------------------------------------------------------------------
@@ -89,6 +103,9 @@ proc balance_clock_tree {clock_name target step_ps buffer_master max_cells} {
     }
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
+    if {[early_clock_inst [$inst getName]]} {
+      continue
+    }
     # Late arrivals are the slow corner's, so the block counts with its
     # slow view
     if {[[$inst getMaster] isBlock]} {
