@@ -3,13 +3,27 @@
 # ============================================================================
 
 source flow/stages/setup.tcl
-begin_stage 7_eco
 
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
 
-open_checkpoint_corners 7_route
+# Each round after the first starts a session of its own on the last
+# round's checkpoint and extraction. In one session, a third round stopped
+# in repair_design on RSZ-0074, with global routes to 1 of the 8 pins of a
+# net that the second round had routed again (lane, run 23).
+if {[info exists ::env(ECO_ROUND)]} {
+  set rounds        [expr {$::env(ECO_ROUND) - 1}]
+  set touched_total $::env(ECO_TOUCHED)
+  set setup_before  $::env(ECO_SETUP_BEFORE)
+  set hold_before   $::env(ECO_HOLD_BEFORE)
+  open_checkpoint_corners 7_eco
+} else {
+  begin_stage 7_eco
+  set rounds        0
+  set touched_total 0
+  open_checkpoint_corners 7_route
+}
 
 set block [ord::get_db_block]
 
@@ -36,12 +50,15 @@ proc extract_round {} {
   read_extraction $build_dir/7_eco.spef
 }
 
-read_extraction $build_dir/7_route.spef
-file copy -force $build_dir/7_route.spef $build_dir/7_eco.spef
-write_checkpoint 7_eco
-
-set setup_before [sta::worst_slack -max -corner slow]
-set hold_before  [sta::worst_slack -min -corner fast]
+if {$rounds == 0} {
+  read_extraction $build_dir/7_route.spef
+  file copy -force $build_dir/7_route.spef $build_dir/7_eco.spef
+  write_checkpoint 7_eco
+  set setup_before [sta::worst_slack -max -corner slow]
+  set hold_before  [sta::worst_slack -min -corner fast]
+} else {
+  read_extraction $build_dir/7_eco.spef
+}
 
 # ----------------------------------------------------------------------------
 # Repair rounds
@@ -76,16 +93,20 @@ proc unchanged_cell {places inst} {
                 [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
 }
 
-set rounds 0
-set touched_total 0
-set drc_count [count_drc_markers $build_dir/reports/7_route_drc.rpt]
-while {1} {
-  set setup_wns [sta::worst_slack -max -corner slow]
-  set hold_wns  [sta::worst_slack -min -corner fast]
-  puts [format "eco round %d: setup WNS %.1f ps (SS), hold WNS %.1f ps (FF)" $rounds $setup_wns $hold_wns]
-  if {($setup_wns >= $setup_target_ps && $hold_wns >= $hold_target_ps) || $rounds == $eco_round_limit} {
-    break
-  }
+# Pins over Liberty's slew or capacitance limit on this extraction. The second round of run 23 left two in the lane, which no
+# later round looked at.
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+set drc_report $build_dir/reports/[expr {$rounds == 0 ? "7_route" : "7_eco"}]_drc.rpt
+set drc_count [count_drc_markers $drc_report]
+set setup_wns [sta::worst_slack -max -corner slow]
+set hold_wns  [sta::worst_slack -min -corner fast]
+set electrical [electrical_violations]
+puts [format "eco round %d: setup WNS %.1f ps (SS), hold WNS %.1f ps (FF), %d pins over slew or capacitance" \
+  $rounds $setup_wns $hold_wns $electrical]
+if {!(($setup_wns >= $setup_target_ps && $hold_wns >= $hold_target_ps && $electrical == 0) || $rounds == $eco_round_limit)} {
   incr rounds
 
   set places [dict create]
@@ -141,13 +162,19 @@ while {1} {
   puts "eco round $rounds: [dict size $touched] nets to route again"
 
   global_route -end_incremental -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
-  detailed_route -droute_end_iter $eco_route_end_iteration -output_drc $build_dir/reports/7_eco_drc.rpt -verbose 1
+  detailed_route -droute_end_iter $eco_route_end_iteration -output_drc $build_dir/reports/7_eco_drc.rpt \
+    -save_guide_updates -verbose 1
 
   set drc_count [count_drc_markers $build_dir/reports/7_eco_drc.rpt]
 
   # Extraction drops the router's patches, so the database is written first
   write_checkpoint 7_eco
   extract_round
+
+  exec env ECO_ROUND=[expr {$rounds + 1}] ECO_TOUCHED=$touched_total ECO_SETUP_BEFORE=$setup_before \
+    ECO_HOLD_BEFORE=$hold_before openroad -exit -no_init -no_splash -threads $::env(THREADS) [info script] \
+    >@ stdout 2>@ stderr
+  exit
 }
 
 # ----------------------------------------------------------------------------
