@@ -67,7 +67,8 @@ $(STAMPS)/1_synth.hash: flow/synth/synth.tcl designs/$(LEVEL).json $(RTL_FILES) 
 $(STAMPS)/2_floorplan.hash: flow/stages/2_floorplan.tcl $(BUILD)/1_synth.v $(STAGE_LIB) $(PIN_FILES) $(BLOCK_VIEWS) $(SDC_FILES) $(COMMON) FORCE
 	$(write_stamp)
 
-$(STAMPS)/%.hash: flow/stages/%.tcl $(STAGE_LIB) $(SDC_FILES) $(COMMON) FORCE
+# Every stage after the floorplan times the blocks by their views too
+$(STAMPS)/%.hash: flow/stages/%.tcl $(STAGE_LIB) $(SDC_FILES) $(COMMON) $(BLOCK_VIEWS) FORCE
 	$(write_stamp)
 
 # ============================================================================
