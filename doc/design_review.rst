@@ -30,7 +30,10 @@ runs 19 to 21 (no overflow); R10 by the ``ir`` check of ``signoff``, which
 failed on run 17 (2.37% on VDD and 2.91% on VSS against the specification's
 1.6%) and passed on run 22 with the lanes' M6 and M7 straps (0.91% and
 1.52%). Run 22 judged run 21's route finished without its ECO, by a partial
-sign-off run; the runs are recorded under ``runs/``.
+sign-off run. Run 24's routes (no overflow, no detailed-router marker) and
+run 25, a whole sign-off run of run 24's route finished without its ECO
+(1.52%), judge them again on the present flow. The runs are recorded under
+``runs/``.
 
 2 Findings
 ==========

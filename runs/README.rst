@@ -259,6 +259,56 @@ commit, which holds the same sources.
      -
      -
      - IR 0.91% VDD, 1.52% VSS (pass)
+   * - 23
+     - 8895c93
+     - rpo_lane
+     - routed, ECO three rounds, finished
+     - +5.8
+     - 0
+     - SS +43.8, FF +7.8
+     - 0
+     - 0
+     - 31,398
+   * - 23
+     - 8895c93
+     - rpo_lane
+     - ``signoff`` (PASS)
+     - +7.1
+     - 0
+     - SS +43.8, FF +6.3
+     -
+     - 0
+     - 31,398
+   * - 24
+     - tree 29fdf9b
+     - cerise_rpo
+     - detailed route
+     - -203.1
+     - -8,613
+     - SS -44.9
+     - 0
+     - 0
+     - 16,512
+   * - 24
+     - 8895c93
+     - cerise_rpo
+     - ECO round (ended by hand, router at 21,046)
+     -
+     -
+     -
+     -
+     - 21,046
+     -
+   * - 25
+     - scratch clone of 5229b44
+     - cerise_rpo
+     - ``signoff`` whole, run 24's route without ECO (OPEN)
+     - -203.1
+     - -8,613
+     - SS -44.9, FF -88.0
+     -
+     - 0
+     - 16,512 (211,150 in all)
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
@@ -290,6 +340,12 @@ Records:
 * ``20_top_route_speed.rst``: runs 20 to 22, the global-route adjustments
   that let the top's detailed route end clean, run 21's ECO that did not
   finish, and a partial sign-off of run 21's route.
+* ``23_via_resistance.rst``: run 23, the kit's via resistances in the flow's
+  extraction, the ECO's rounds in sessions of their own, and the lane's
+  SIGNOFF PASS on the new set-up.
+* ``24_top_layout.rst``: runs 24 and 25, the top with its reset
+  synchronizer clocked early, an ECO that did not finish, and a whole
+  sign-off run of the route without it.
 
 A fourth clean CI run, at 8dd7550, passed all 12 steps in about 12 minutes,
 with coverage added to the function steps, a fifth, at af4ddb7, passed
@@ -300,3 +356,6 @@ KLayout, passed all 12. The top's mutants caught 28 of 30
 A seventh clean CI run, at 302ce55 (the clock balance, the lanes' grid and
 the new top bench), passed all 12 steps. An eighth, at 9f69ecf, passed all 12 again, and a ninth, at 85a3812 (run 21's
 flow), passed all 12, a tenth, at 1a991d0, passed all 12 again, and an eleventh, at 5538939 (the ECO refactor), passed all 12.
+
+A twelfth clean CI run, at 5229b44 (the via resistances, the early clock
+and the ECO's sessions), passed all 12 steps in about 10 minutes.

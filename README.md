@@ -9,23 +9,23 @@ valid/ready port. It is built on ASAP7 at 850 MHz with the team's own Yosys
 and OpenROAD Tcl flow, as eight hardened lanes (`rpo_lane`) and a top level
 (`cerise_rpo`) with 16 SRAMs.
 
-<img src="runs/img/cerise_rpo_final.png" width="560" alt="cerise_rpo routed: eight lanes in two rows around the spine, M6 and M7 over them">
+<img src="runs/img/cerise_rpo_route_run24.png" width="560" alt="cerise_rpo routed in run 24: eight lanes in two rows around the spine, M7 over them">
 
-The design is **not signed off**. The lane (`rpo_lane`) is: its sign-off
-run 15 at commit 7436ad3's sources gave SIGNOFF PASS with 27 checks passed.
-The top (`cerise_rpo`) was routed and written to GDS in run 16, and its
-first sign-off run (run 17) fails; its misses are listed below. The flow
-has since changed for the top's clock, IR drop, ports and routing (runs 18
-to 21). Run 21 (flow of 85a3812) routed the top with no router marker in
-36.9 minutes, but its ECO round did not finish (the router stalled at 6
-markers), so the flow has no finished top on that route. A partial sign-off
-of run 21's route finished without the ECO (run 22) passes IR drop and
-port skew, and still fails setup on a reset-to-clock-gate path, hold, slew
-and clock slew. RTL freeze is not declared. Each figure names the run that
-made it, and `runs/README.rst` gives each run's commit: the lane's runs 13
-to 15 ran on the sources of 7436ad3, the top's runs 16 and 17 on those of
-af4ddb7, run 19 on bbbeb8b, run 21 on 85a3812 and run 22 on a scratch
-clone of fd64a71.
+The design is **not signed off**. The lane (`rpo_lane`) is: built from
+synthesis at 8895c93 with the kit's via resistances in the flow's
+extraction, its sign-off run 23 gave SIGNOFF PASS with 27 checks passed.
+The top (`cerise_rpo`) routes clean (run 24, 17.3 minutes, no router
+marker, no overflow), but its ECO did not finish (the router still had
+21,046 markers in its fourth iteration after 2,129 hold buffers), so the
+flow has no finished top at this commit. A whole sign-off run of run 24's
+route finished without the ECO (run 25) gives SIGNOFF OPEN: 25 checks
+pass, among them IR drop, DRC, LVS, equivalence, crossings, bench,
+gatesim, coverage and mutants, and setup, hold, slew and clock slew fail,
+each listed in `signoff/pending`. The reset-to-clock-gate path of runs 17
+and 22 now passes. RTL freeze is not declared. Each figure names the run
+that made it, and `runs/README.rst` gives each run's commit: the lane's run
+23 on 8895c93, the top's run 24 on the tree of 29fdf9b (with 8895c93's ECO
+stage) and run 25 in a scratch clone of 5229b44.
 
 ## Targets and results
 
@@ -33,119 +33,98 @@ The specification's targets and the measured results are listed below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, extracted | 850 MHz (1,176 ps) | lane +8.8 ps (func), +6,622 ps (shift) | 14, 15 (`signoff`) |
-| Lane hold, extracted, both modes | no violation | +31.6 ps SS, +23.1 ps TT, +2.3 ps FF | 14, 15 (`signoff`) |
-| Top setup and hold, both modes, SS and FF, extracted | no violation | setup -244 ps at SS (func); hold -97.7 ps at SS, -79.8 ps at FF (both modes); run 21's route without ECO: setup -201.8 ps at SS (reset into a clock-gate enable), hold -72.7 ps SS, -67.6 ps FF | 17, 22 (`signoff`) |
-| Flat timing across the hierarchy | no violation | func: setup -45.6 ps SS, hold -89.9 ps SS, -65.6 ps FF; shift: hold +3.6 ps SS, -8.1 ps FF | 17 (`make flat-timing`) |
-| Window interval | at most 4,150 cycles | 4,145 | top bench `+test=workload` (run 15's bench at the top, CI) |
-| Turnaround, last sample to next pass | at most 54 cycles | 50 | top bench `+test=workload` |
+| Core clock, lane setup at SS with 5% OCV, extracted | 850 MHz (1,176 ps) | lane +7.1 ps (func), +6,620.6 ps (shift) | 23 (`signoff`) |
+| Lane hold, extracted, both modes | no violation | +43.8 ps SS, +26.3 ps TT, +6.3 ps FF | 23 (`signoff`) |
+| Top setup and hold, both modes, SS and FF, extracted | no violation | route without ECO: setup -203.1 ps at SS (func; shift +594.0 ps), hold -44.9 ps SS, -73.9 ps TT, -88.0 ps FF (both modes) | 25 (`signoff`) |
+| Flat timing across the hierarchy | no violation | func: setup -364.2 ps SS, hold -44.9 ps SS, -88.0 ps FF; shift: hold -30.2 ps SS, -78.8 ps FF | 25 (`scripts/flat_timing.py`) |
+| Window interval | at most 4,150 cycles | 4,145 | 25 (`signoff` bench) |
+| Turnaround, last sample to next pass | at most 54 cycles | 50 | 25 (`signoff` bench) |
 | Add-compare-select | one cycle | one cycle (`rtl/rpo_acs.sv`) | by construction |
-| Lane size | about 25,000 cells | 24,927 logic cells (26,557 with buffers) at synthesis, 31,309 placed with tree, hold buffers and fill | 14 |
-| Top's own size | about 16,000 cells | 11,742 logic cells at synthesis, 12,886 placed, 15,239 with the tree and hold buffers | 16 |
-| Whole design | about 216,000 placed cells | 211,150 cells over both levels (sign-off's count) | 17 (`signoff`) |
+| Lane size | about 25,000 cells | 24,927 logic cells (26,557 with buffers) at synthesis, 31,398 placed with tree, hold buffers and fill | 23 |
+| Top's own size | about 16,000 cells | 11,742 logic cells at synthesis, 12,882 placed, 16,512 routed with the tree and hold buffers | 24, 25 |
+| Whole design | about 216,000 placed cells | 211,150 cells over both levels (sign-off's count) | 25 (`signoff`) |
 | Equalizer taps | 8 to 12 | 12 | 01 |
-| SLVT share | at most 32% | lane 0.4%, top 2.1%, routed | 13, 17 |
+| SLVT share | at most 32% | lane 0.4%, top 4.0%, routed | 23, 25 (own clock-tree check) |
 | Lane starting utilization | 52% | 52.9% after the scan swap | 13 |
 | Spine and channels | at most 12 um | 11.88 um spine, 11.95 um channels | 16 (`make check-floorplan`) |
-| Static IR drop | 0.4% lane, 1.6% top | lane 0.334%; top 2.37% VDD, 2.91% VSS (run 17, fails); with the lanes' M6 and M7 straps 0.91% VDD, 1.52% VSS (passes; run 21's route without ECO) | 14, 17, 22 (`signoff`) |
-| Router and sign-off DRC | none | lane 0 and 0; top 0 and 0; top run 21's router 0 before the ECO, 6 during its round | 13, 14, 16, 17, 21 |
-| Power (workload) | reported | lane 22.2 mW; top with its eight lanes 179.4 mW | 14, 17 (`signoff`) |
-| Top clock after global routing (register and clock-gate pins, SS) | | run 16 flow 487 to 614 ps (5th to 95th percentile); run 19 530 to 610 ps (range) before the last of three balance passes; setup +11.2 ps, hold -16.8 ps SS and -34.3 ps FF before the ECO | 18, 19 |
-| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 36.9 ps SS, 31.5 ps FF, insertion 256 to 293 ps; top clk 137 ps SS, 110 ps FF, insertion 465 to 602 ps (both fail) | 13, 17 (`make check-clock-tree`) |
-| Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M3 1.035, M4 0.998, M5 0.883; placement 77.4%, clock tree 90.2%, global route 99.7%; top: M2 0.940, M4 0.863, M6 0.749, M7 1.010; placement 38.4%, clock tree 52.2%, global route 56.3% (both fail) | 13, 17 (`make correlation`) |
-| Scan shift through every chain | every chain | lane 4 of 4, top 35 of 35 (lane chains through their stubs) | 13, 16 (`make check-scan`) |
-| No control output unknown after reset (Icarus) | every output | 13 of 13 at both levels | CI at 8dd7550 |
-| Testbench, coverage, mutants | pass | lane: bench 9/9, lines and branches 100%, mutants 96.7%, control 100%; top: bench 10/10, lines 99.2%, branches 98.7%, mutants 93.3%, control 100%; with 5839acd's bench, mutants 29 of 30 (96.7%), control 20 of 20 | 14; top at d5e12ab and 5839acd (`signoff --only`) |
+| Static IR drop | 0.4% lane, 1.6% top | lane 0.331% (2.31 mV); top 1.52% (10.6 mV) | 23, 25 (`signoff`) |
+| Router and sign-off DRC | none | lane 0 and 0; top route 0 and 0; the top's ECO route had 21,046 markers when ended | 23, 24, 25 |
+| Power (workload) | reported | lane 22.19 mW; top with its eight lanes 179.9 mW | 23, 25 (`signoff`) |
+| Top clock after global routing (SS) | | sinks 616.1 to 682.7 ps after five balance passes, target 652.5 ps; setup -147.4 ps, hold -43.4 ps SS and -76.0 ps FF before the ECO | 24 |
+| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 37.4 ps; top clk 150.7 ps SS, 128.9 ps FF, insertion 592.8 to 743.5 ps SS (both fail) | 23, 25 (`check_clock_tree.tcl`) |
+| Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.935, M4 0.925, M6 0.747, M7 0.926; 20.7%, 29.7%, 44.4% (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm) | 23, 25 (`correlation.py`) |
+| Scan shift through every chain | every chain | lane 4 of 4 (9 of 9 checks), top 40 of 40 | 23, 24 (`check_scan_shift.py`) |
+| No control output unknown after reset (Icarus) | every output | 13 of 13 at both levels | CI at 5229b44 |
+| Testbench, coverage, mutants | pass | lane: bench 9/9, lines and branches 100%, mutants 96.7%, control 100%; top: bench 14/14, lines 99.2%, branches 98.7%, mutants 96.7%, control 100% | 23, 25 (`signoff`) |
 
 Die and core outlines measured on the layouts: lane die 98.496 x 99.360 um,
-core 97.632 x 98.280 um (run 14); top die 441.936 x 222.480 um, core
-441.072 x 221.400 um (floorplan of run 16).
+core 97.632 x 98.280 um; top die 441.936 x 222.480 um, core 441.072 x
+221.400 um (sign-off's figures of runs 23 and 25, unchanged since runs 14
+and 16).
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the design review table,
 the reference model, the RTL of both levels, both testbenches, coverage and
 mutants, the technology set-up, and the lane from RTL to a signed-off GDS
-with its LEF and Liberty views (run 15, SIGNOFF PASS).
+with its LEF and Liberty views (run 23, SIGNOFF PASS). The flow's
+extraction now carries the kit's via resistances, and the lane's final SPEF
+holds the same resistance as sign-off's (`runs/23_via_resistance.rst`).
 
 Open:
 
-* The top's next layout (run 21, flow of 85a3812, `runs/20_top_route_speed.rst`):
-  with global-route adjustments of 0.45, 0.40, 0.30, 0.25, 0.10 and 0.10 on
-  M2 to M7 the detailed route ended clean in 36.9 minutes on 10 threads
-  (run 19's lower adjustments still had 446 markers after three hours).
-  Before the ECO, setup read -12.9 ps and hold -65.3 ps at SS on the flow's
-  extraction. The ECO's one round added 1,446 hold buffers and rerouted
-  4,848 nets; its detailed route fell to 6 markers and then stalled in its
-  49th iteration, and was ended by hand, so there is no ECO database, no
-  finish, no own checks on a finished top and no whole sign-off run. The
-  ECO does not serve the top as it stands: the hold misses need fixing
-  nearer their cause (the clock balance and the tree) rather than by
-  1,446 buffers in the crowded spine. Scan shift passes 40 of 40 chains on
-  run 21's placement. Its routed picture is
-  `runs/img/cerise_rpo_route_run21.png`.
-* Run 22, a partial sign-off (`ir`, `clocks`, `electrical`, `slack`,
-  `parasitics`) of run 21's route finished without its ECO: IR drop
-  passes (0.91% and 1.52%) and port skew passes; setup misses by 201.8 ps
-  from the core reset synchronizer into the search's clock-gate enable
-  (the synchronizer's clock passes fifteen delay buffers of the tree and
-  reaches it 306 ps after the gate's, then 0.97 ns of reset distribution;
-  a registered reset near the gates is an RTL change not made here). The
-  flow reads that path at +4.6 ps: its extraction has sign-off's wire
-  capacitance but 64% of its resistance over the top (6.36 against
-  9.92 Mohm, 120,856 against 188,888 resistors, apparently the vias), so
-  the flow times long wire-dominated stages up to 30% short and repairs
-  against the wrong figures (`runs/20_top_route_speed.rst`); hold
-  misses by 72.7 ps at SS and 67.6 ps at FF without the ECO; 982 pins are
-  over the slew limit; one leaf of the clock tree spans 141 um and gives
-  260 ps of clock slew at TT against 60.
-* In `doc/design_review.rst`, R12 (spine traffic) passes on run 16 (no
-  overflow, no router marker) and runs 19 to 21 (no overflow), and R10 (IR
-  drop with pad-sized sources) passes on run 22, a partial sign-off of a
-  layout without its ECO. The IR fix rests on a strap lying near the line
-  where sign-off draws each lane's current; placed midway, the same straps
-  read 1.73% and 1.65% in the own solve. The clock balance compensates
-  routing detours rather than preventing them, and the stronger
-  adjustments detour more (188 pads to a target of 637.5 ps against run
-  19's 180 to 573 ps).
-* The ECO stage at the top holds unchanged cells in place and runs one
-  round (`flow/settings/cerise_rpo_eco.tcl`): a round costs 17 minutes of
-  incremental global routing and a detailed route of about the first one's
-  length, and the router's last markers around the new buffers take most
-  of it. The lane keeps its own ECO settings, but its stamps no longer
-  match the stage scripts, so `make LEVEL=rpo_lane` would run its stages
-  again (with the same settings; a rebuild on bbbeb8b's flow gave run 13's
-  views unchanged).
-* The top (runs 16 and 17): routed with no DRC marker and written to GDS,
-  but its first `signoff run` fails. The clock tree's skew grew to 137 ps at
-  SS after routing (445 ps of mean insertion estimated, 542 ps routed), and
-  gated branches have clock slews up to 354 ps, so hold misses by 98 ps at
-  SS and 80 ps at FF; a reset-to-clock-gate path misses setup by 244 ps;
-  1,202 pins are over the slew limit; IR drop is 2.37% and 2.91% against
-  1.6% over lane 7; `scan_in[34]` has no port buffer. The ECO stage was
-  not run on the top. Each is in `signoff/pending` with its figure. The
-  cause of the clock's growth is found (routing detours around the crowded
-  spine, run 18), and the structure check now passes with its `[[allow]]`
-  entries (`signoff --only structure`).
-* The lane's clock skew (36.9 ps) is over the 30 ps allowance that the
+* The top's ECO does not finish (run 24, `runs/24_top_layout.rst`). On the
+  routed extraction its round took setup from -203.1 ps to -11.4 ps in its
+  own estimate but added 2,129 hold buffers for 1,677 endpoints; with
+  16,340 cells held in place, 4,565 nets were routed again, and the router
+  began with 56,552 markers and still had 21,046 in its fourth iteration,
+  when it was ended. So the flow has no finished top, no top views or
+  hand-off at this commit, and `make` stops there. The hold misses come
+  from the tree: the top's clock skew is 150.7 ps at SS once routed (own
+  check), although the five balance passes left the sinks within 616 to
+  683 ps at global route.
+* Run 25 is a whole sign-off of run 24's route finished without the ECO,
+  in a scratch clone (so `lock` was not compared): SIGNOFF OPEN with 25
+  checks passed. Setup misses by 203.1 ps at SS on the search's weight
+  fan-out along the spine (`u_search.g_column[3].weight[3]` to the score
+  registers, two wire stages of 170 to 197 ps), which needs that fan-out
+  registered per column or placed nearer its loads; hold misses by 44.9 ps
+  at SS and 88.0 ps at FF; 1,081 pins are over the slew limit (worst on
+  the reset distribution); one clock leaf spans 141 um and gives 237.9 ps
+  of clock slew at TT against 60 (`u_core_reset_sync.stage1`). IR drop
+  (1.52%), port skew, DRC, LVS, power and the rest pass.
+* The reset synchronizer's last stage is clocked from the nearest clock
+  gate's net (`early_clock_insts`), and the reset-to-clock-gate path that
+  failed by 244 and 201.8 ps in runs 17 and 22 passes by 0.3 ps in run 25.
+  Hold repair put three HB2xp67 on the synchronizer's output, so about
+  150 ps of the gain went back, and the tree stage needed 2,199 hold
+  buffers against run 19's 1,643.
+* The top's stages from placement to detailed routing in run 24 ran on the
+  lane views of run 23's first ECO (two rounds); the final lane's views
+  differ on three ports. The stage stamps now hash the block views
+  (c9e6210), so make would run the top again from placement.
+* The correlation of requirement 8 fails at both levels: the estimates
+  before routing give vias almost no resistance while the extraction now
+  counts the kit's, so the lane's placement, tree and global route put
+  50.6%, 66.2% and 81.6% of its worst endpoints within 15 ps (run 13:
+  77.4%, 90.2%, 99.7%), and the top's M6 capacitance reads 0.747 of
+  extraction.
+* The lane's clock skew (37.4 ps) is over the 30 ps allowance that the
   placement margin assumes; setup still met at sign-off.
-* The correlation of requirement 8 fails on the lane: placement and clock-tree
-  timing are optimistic on lane inputs whose hold buffers come after them,
-  and M5 capacitance reads 0.883 of extraction. It is listed in
-  `signoff/pending`.
-* RTL freeze is not declared: the top has not passed sign-off, so RTL changes
-  that its layout may call for are still open.
+* In `doc/design_review.rst`, R10 (IR drop with pad-sized sources) and R12
+  (spine traffic) are judged on runs without the top's ECO. The IR pass
+  rests on a strap lying near the line where sign-off draws each lane's
+  current; placed midway, the same straps read 1.73% and 1.65% in the own
+  solve.
+* RTL freeze is not declared: the top has not passed sign-off, and its
+  weight fan-out may call for an RTL change.
+* `make signoff` has not been run end to end from a clean checkout.
 * Mutants that survive: at the lane, a clock-gate enable stuck at 1
   (`u_branch_metric.u_gate`) with no effect at the lane's ports under its
   protocol; at the top, lane 3's `score_valid` reset (the top reads only the
   OR of all eight, which rise together). Both show only to a probe inside
-  the design, which the bench rules forbid (a gate probe in the lane bench
-  caught mutant 1 and failed `design` on `bench/inside`, so it was taken
-  out); lane 3's fault is caught by the lane's own bench. The survivor read
-  of lane 0's detector is now caught by a new search in `+test=lanes`: top
-  mutants 29 of 30, control 20 of 20 (`signoff --only bench,mutants` on
-  5839acd's bench). Coverage and gatesim have not been rerun with that
-  bench.
+  the design, which the bench rules forbid; lane 3's fault is caught by the
+  lane's own bench.
 
 ## Tools
 
@@ -165,8 +144,8 @@ netlist, SPEF and SDC. A stage reruns only when the content of its inputs
 changes. `make signoff` runs both levels to GDS, the project's own checks
 (floorplan, scan shift, four-state reset, clock tree, correlation, flat
 timing and each check's failing case) and `signoff run` on both levels.
-Its steps were run one by one for runs 13 to 17; `make signoff` itself has
-not yet been run end to end from a clean checkout.
+Its steps were run one by one for runs 13 to 17 and 23 to 25; `make
+signoff` itself has not yet been run end to end from a clean checkout.
 The test command is
 
     bash .ci/run
@@ -175,7 +154,8 @@ which runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the lane's flow through placement with its floorplan and scan
 checks, the checks' own failing cases, the top's synthesis and
 `signoff run --early` at both levels. It passed 12 of 12 steps in a clean
-clone with an empty HOME at 8dd7550, af4ddb7, ff4fcf5, 302ce55, 9f69ecf, 85a3812, 1a991d0 and 5538939. The layout stages
+clone with an empty HOME at 8dd7550, af4ddb7, ff4fcf5, 302ce55, 9f69ecf,
+85a3812, 1a991d0, 5538939 and 5229b44. The layout stages
 after placement, the clock-tree, correlation and flat-timing checks and
 their failing cases are not in CI, since they need the routed levels; they
 run under `make signoff`. The script checks for Icarus Verilog and for
