@@ -107,6 +107,26 @@ at -88.0 ps), and the top's clock skew at SS is 150.7 ps after routing (own
 check), so the ECO's hold repair stands in for a tree that does not hold
 its balance once routed.
 
+Long clock leaves
+=================
+
+On run 24's tree database, the nets of the register tree ``clk_regs`` (108
+ungated registers) end in H-tree buffers that drive their registers
+directly: ``clknet_3_6__leaf_clk_regs`` has 12 pins from x = 73 to 225 um,
+``clknet_3_0__leaf_clk_regs`` 13 pins from 106 to 225 um. The gated trees
+of the search are as wide: ``clknet_leaf_2_u_search.capture_clk`` has 30
+pins from 87 to 211 um, and the leaves of ``combine_clk`` span 120 to 126
+um. The search's registers lie along more than 250 um of the spine, like
+the weight fan-out above. The 237.9 ps clock slew of run 25 is on such a
+``clk_regs`` leaf (``u_core_reset_sync.stage1``).
+
+A scratch tree on run 24's placement with ``-sink_clustering_size 10
+-sink_clustering_max_diameter 40`` (a local edit of the tree stage, not
+committed) did not shorten them: the two ``clk_regs`` leaves were unchanged,
+the search's leaves held 9 to 15 pins over 117 to 143 um, and the tree came
+out at -1.8 ps with 457 tree buffers and 2,288 hold buffers (run 24: +20.4
+ps, 403 and 2,199). It was stopped before global routing.
+
 Run 25: whole sign-off of the route without its ECO
 ===================================================
 
