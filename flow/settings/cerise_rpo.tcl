@@ -18,6 +18,11 @@ set design_name      cerise_rpo
 set synth_blackboxes {rpo_lane}
 set synth_delay_ps   850
 
+# The search copies its shift weight into each column, and merged back into
+# one register the copy of column 3 drove all four columns' shifters along
+# the spine (setup -203.1 ps at sign-off, run 25)
+set synth_keep_registers {*g_column*.weight}
+
 # ============================================================================
 # Floorplan
 # ============================================================================
