@@ -309,6 +309,16 @@ commit, which holds the same sources.
      -
      - 0
      - 16,512 (211,150 in all)
+   * - 26
+     - scratch clone of 0b016f4
+     - cerise_rpo
+     - global route (weight copies kept)
+     - -5.5
+     - -5.5
+     - SS -42.3, FF -66.4
+     - 0
+     -
+     - 15,547 after the tree
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
@@ -346,6 +356,8 @@ Records:
 * ``24_top_layout.rst``: runs 24 and 25, the top with its reset
   synchronizer clocked early, an ECO that did not finish, and a whole
   sign-off run of the route without it.
+* ``26_weight_copies.rst``: run 26, the search's weight copies kept apart
+  through synthesis, judged at global route.
 
 A fourth clean CI run, at 8dd7550, passed all 12 steps in about 12 minutes,
 with coverage added to the function steps, a fifth, at af4ddb7, passed
@@ -359,3 +371,5 @@ flow), passed all 12, a tenth, at 1a991d0, passed all 12 again, and an eleventh,
 
 A twelfth clean CI run, at 5229b44 (the via resistances, the early clock
 and the ECO's sessions), passed all 12 steps in about 10 minutes.
+A thirteenth, at 0b016f4 (the weight copies kept in synthesis), passed all
+12 steps.

@@ -25,7 +25,8 @@ each listed in `signoff/pending`. The reset-to-clock-gate path of runs 17
 and 22 now passes. RTL freeze is not declared. Each figure names the run
 that made it, and `runs/README.rst` gives each run's commit: the lane's run
 23 on 8895c93, the top's run 24 on the tree of 29fdf9b (with 8895c93's ECO
-stage) and run 25 in a scratch clone of 5229b44.
+stage), run 25 in a scratch clone of 5229b44 and run 26 in a scratch clone
+of 0b016f4.
 
 ## Targets and results
 
@@ -83,12 +84,19 @@ Open:
   from the tree: the top's clock skew is 150.7 ps at SS once routed (own
   check), although the five balance passes left the sinks within 616 to
   683 ps at global route.
+* The weight fan-out is fixed in synthesis at 0b016f4 but not yet built to
+  the end: synthesis had merged the search's four per-column weight copies
+  into one, and keeping them apart (`synth_keep_registers`) took the
+  top's global route from -147.4 ps to -5.5 ps of setup (TNS -3,178 ps to
+  -5.5 ps) on the same placement flow (run 26, a scratch build,
+  `runs/26_weight_copies.rst`). The figures of run 25 below come from the
+  netlist before it.
 * Run 25 is a whole sign-off of run 24's route finished without the ECO,
   in a scratch clone (so `lock` was not compared): SIGNOFF OPEN with 25
   checks passed. Setup misses by 203.1 ps at SS on the search's weight
   fan-out along the spine (`u_search.g_column[3].weight[3]` to the score
-  registers, two wire stages of 170 to 197 ps), which needs that fan-out
-  registered per column or placed nearer its loads; hold misses by 44.9 ps
+  registers, two wire stages of 170 to 197 ps), whose cause run 26 found
+  in synthesis (above); hold misses by 44.9 ps
   at SS and 88.0 ps at FF; 1,081 pins are over the slew limit (worst on
   the reset distribution); one clock leaf spans 141 um and gives 237.9 ps
   of clock slew at TT against 60 (`u_core_reset_sync.stage1`). IR drop
@@ -116,8 +124,9 @@ Open:
   rests on a strap lying near the line where sign-off draws each lane's
   current; placed midway, the same straps read 1.73% and 1.65% in the own
   solve.
-* RTL freeze is not declared: the top has not passed sign-off, and its
-  weight fan-out may call for an RTL change.
+* RTL freeze is not declared: the top has not passed sign-off. No RTL
+  change was made in runs 23 to 26; the reset and weight fixes are in the
+  flow.
 * `make signoff` has not been run end to end from a clean checkout.
 * Mutants that survive: at the lane, a clock-gate enable stuck at 1
   (`u_branch_metric.u_gate`) with no effect at the lane's ports under its
@@ -155,7 +164,7 @@ levels, the lane's flow through placement with its floorplan and scan
 checks, the checks' own failing cases, the top's synthesis and
 `signoff run --early` at both levels. It passed 12 of 12 steps in a clean
 clone with an empty HOME at 8dd7550, af4ddb7, ff4fcf5, 302ce55, 9f69ecf,
-85a3812, 1a991d0, 5538939 and 5229b44. The layout stages
+85a3812, 1a991d0, 5538939, 5229b44 and 0b016f4. The layout stages
 after placement, the clock-tree, correlation and flat-timing checks and
 their failing cases are not in CI, since they need the routed levels; they
 run under `make signoff`. The script checks for Icarus Verilog and for
