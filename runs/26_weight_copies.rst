@@ -68,6 +68,13 @@ The worst path after global routing is now ``u_search.best_key[4]`` into
 (-5.3 ps inside column 2), since a shift by the weight and a 32-bit add
 share one cycle.
 
-Not done: the detailed route of run 26 is recorded below where it ended in
-time; no ECO, finish or sign-off was run on it, and the top of the
+The detailed route of run 26 ended clean in 15.9 minutes on 10 threads, with
+setup -86.5 ps (TNS -454.6 ps) and hold -31.2 ps at SS on the flow's
+extraction, against run 24's -203.1 ps (TNS -8,613 ps) and -44.9 ps. Its
+worst paths now start at ``u_search.score_source[0]``, the 3-bit select
+that picks one lane's ``capture_sqerr`` and ``capture_lowrel`` into
+``centre_sqerr`` and ``centre_lowrel``: two of its wire stages take 206 and
+159 ps at SS.
+
+Not done: no ECO, finish or sign-off was run on run 26, and the top of the
 committed flow has not been built from these sources in the build folder.

@@ -319,6 +319,16 @@ commit, which holds the same sources.
      - 0
      -
      - 15,547 after the tree
+   * - 26
+     - scratch clone of 0b016f4
+     - cerise_rpo
+     - detailed route (15.9 min)
+     - -86.5
+     - -454.6
+     - SS -31.2
+     - 0
+     - 0
+     -
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was

@@ -88,9 +88,11 @@ Open:
   the end: synthesis had merged the search's four per-column weight copies
   into one, and keeping them apart (`synth_keep_registers`) took the
   top's global route from -147.4 ps to -5.5 ps of setup (TNS -3,178 ps to
-  -5.5 ps) on the same placement flow (run 26, a scratch build,
-  `runs/26_weight_copies.rst`). The figures of run 25 below come from the
-  netlist before it.
+  -5.5 ps) and its detailed route from -203.1 ps to -86.5 ps (TNS -8,613
+  ps to -454.6 ps) on the same flow (run 26, a scratch build,
+  `runs/26_weight_copies.rst`). The worst paths then start at the
+  search's lane select `u_search.score_source`. The figures of run 25
+  below come from the netlist before the fix.
 * Run 25 is a whole sign-off of run 24's route finished without the ECO,
   in a scratch clone (so `lock` was not compared): SIGNOFF OPEN with 25
   checks passed. Setup misses by 203.1 ps at SS on the search's weight
