@@ -79,8 +79,8 @@ Open:
   own estimate but added 2,129 hold buffers for 1,677 endpoints; with
   16,340 cells held in place, 4,565 nets were routed again, and the router
   began with 56,552 markers and still had 21,046 in its fourth iteration,
-  when it was ended. So the flow has no finished top, no top views or
-  hand-off at this commit, and `make` stops there. The hold misses come
+  when it was ended (the route is capped at 30 iterations). So the flow
+  has no finished top, no top views and no hand-off at this commit. The hold misses come
   from the tree: the top's clock skew is 150.7 ps at SS once routed (own
   check), although the five balance passes left the sinks within 616 to
   683 ps at global route.
