@@ -93,8 +93,9 @@ proc unchanged_cell {places inst} {
                 [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
 }
 
-# Pins over Liberty's slew or capacitance limit on this extraction. The second round of run 23 left two in the lane, which no
-# later round looked at.
+# Pins over Liberty's slew or capacitance limit on this extraction. The
+# second round of run 23 left two in the lane, which no later round looked
+# at.
 proc electrical_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }

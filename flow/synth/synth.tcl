@@ -47,17 +47,15 @@ yosys hierarchy -check -top $design_name
 
 # Registers that the RTL copies on purpose to cut a fan-out are kept apart,
 # because opt_merge would merge the copies back into one
-if {[info exists synth_keep_registers] && [llength $synth_keep_registers] > 0} {
-  yosys synth -top $design_name -flatten -booth -run :coarse
+yosys synth -top $design_name -flatten -booth -run :coarse
+if {[info exists synth_keep_registers]} {
   foreach pattern $synth_keep_registers {
     set registers "w:$pattern %ci1 t:\$dff t:\$adff t:\$sdff t:\$dffe t:\$sdffe %u %u %u %u %i"
     yosys select -assert-min 1 {*}$registers
     yosys setattr -set keep 1 {*}$registers
   }
-  yosys synth -top $design_name -flatten -booth -run coarse:fine
-} else {
-  yosys synth -top $design_name -flatten -booth -run :fine
 }
+yosys synth -top $design_name -flatten -booth -run coarse:fine
 yosys memory_map
 yosys opt -full
 yosys techmap
