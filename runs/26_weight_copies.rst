@@ -76,5 +76,8 @@ that picks one lane's ``capture_sqerr`` and ``capture_lowrel`` into
 ``centre_sqerr`` and ``centre_lowrel``: two of its wire stages take 206 and
 159 ps at SS.
 
-Not done: no ECO, finish or sign-off was run on run 26, and the top of the
+The routed picture, without fill, is ``runs/img/cerise_rpo_route_run26.png``.
+
+Not done: no ECO, finish or sign-off was run on run 26, so the kept
+registers have not been through sign-off's equivalence check, and the top of the
 committed flow has not been built from these sources in the build folder.

@@ -91,7 +91,9 @@ Open:
   -5.5 ps) and its detailed route from -203.1 ps to -86.5 ps (TNS -8,613
   ps to -454.6 ps) on the same flow (run 26, a scratch build,
   `runs/26_weight_copies.rst`). The worst paths then start at the
-  search's lane select `u_search.score_source`. The figures of run 25
+  search's lane select `u_search.score_source`. Run 26 had no ECO, finish
+  or sign-off, so the kept registers have not been through sign-off's
+  equivalence check. The figures of run 25
   below come from the netlist before the fix.
 * Run 25 is a whole sign-off of run 24's route finished without the ECO,
   in a scratch clone (so `lock` was not compared): SIGNOFF OPEN with 25
@@ -108,7 +110,10 @@ Open:
   failed by 244 and 201.8 ps in runs 17 and 22 passes by 0.3 ps in run 25.
   Hold repair put three HB2xp67 on the synchronizer's output, so about
   150 ps of the gain went back, and the tree stage needed 2,199 hold
-  buffers against run 19's 1,643.
+  buffers against run 19's 1,643. The stage takes the nearest gate's net
+  whatever its arrival; in run 24 that was a net behind twelve delay
+  cells, so the flop is clocked 109 ps before the registers' mean at SS
+  rather than with the earliest gates.
 * The top's stages from placement to detailed routing in run 24 ran on the
   lane views of run 23's first ECO (two rounds); the final lane's views
   differ on three ports. The stage stamps now hash the block views
