@@ -382,4 +382,5 @@ flow), passed all 12, a tenth, at 1a991d0, passed all 12 again, and an eleventh,
 A twelfth clean CI run, at 5229b44 (the via resistances, the early clock
 and the ECO's sessions), passed all 12 steps in about 10 minutes.
 A thirteenth, at 0b016f4 (the weight copies kept in synthesis), passed all
-12 steps.
+12 steps, and a fourteenth, at 37e0dd7 (synthesis on one path), passed all
+12 again.
