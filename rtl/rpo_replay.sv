@@ -64,6 +64,8 @@ module rpo_replay
   logic [125:0] half_data    [2];
   logic         centre_valid;
   logic [125:0] centre_data;
+  logic [127:0] replay_word;
+  logic [7:0]   word_replay;
   logic         centre_clk;
 
   // ==========================================================================
@@ -195,6 +197,21 @@ module rpo_replay
     end
   end
 
+  // The bus word's replay select is copied for each 16-bit slice, so that a
+  // copy drives only the muxes of its own slice. A single register drove all
+  // 128 along the spine (setup -295.8 ps after routing in run 29).
+  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        word_replay[slice] <= 1'b0;
+      end else begin
+        word_replay[slice] <= half_valid[0] || half_valid[1];
+      end
+    end
+  end
+
+  assign replay_word = {2'b00, centre_data};
+
   // ==========================================================================
   // Target-set beats
   // ==========================================================================
@@ -267,14 +284,16 @@ module rpo_replay
   );
 
   always_ff @(posedge word_clk) begin
-    if (send_replay) begin
-      bus_word <= {2'b00, centre_data};
-    end else if (send_write) begin
-      bus_word <= write_word;
-    end else if (tset_step[1]) begin
-      bus_word <= tset_data[255:128];
-    end else begin
-      bus_word <= tset_data[127:0];
+    for (int slice = 0; slice < 8; slice++) begin
+      if (word_replay[slice]) begin
+        bus_word[16*slice +: 16] <= replay_word[16*slice +: 16];
+      end else if (write_valid && !read_now) begin
+        bus_word[16*slice +: 16] <= write_word[16*slice +: 16];
+      end else if (tset_step[1]) begin
+        bus_word[16*slice +: 16] <= tset_data[128 + 16*slice +: 16];
+      end else begin
+        bus_word[16*slice +: 16] <= tset_data[16*slice +: 16];
+      end
     end
   end
 

@@ -20,8 +20,9 @@ set synth_delay_ps   850
 
 # The search copies its shift weight into each column, and merged back into
 # one register the copy of column 3 drove all four columns' shifters along
-# the spine (setup -203.1 ps at sign-off, run 25)
-set synth_keep_registers {*g_column*.weight}
+# the spine (setup -203.1 ps at sign-off, run 25). The replay's copies of
+# its bus select are kept for the same reason.
+set synth_keep_registers {*g_column*.weight *u_replay.word_replay}
 
 # ============================================================================
 # Floorplan
