@@ -389,6 +389,36 @@ commit, which holds the same sources.
      - 
      - 
      - 19,838 after the tree
+   * - 32
+     - 0610f43
+     - cerise_rpo
+     - global route (replay select copies)
+     - -103.6
+     - -579.8
+     - SS -27.6, FF -78.9
+     - 0
+     - 
+     - 14,300 after the tree
+   * - 32
+     - 0610f43
+     - cerise_rpo
+     - detailed route (21.3 min)
+     - -100.5
+     - -1,108.8
+     - SS -8.4, FF -47.7
+     - 
+     - 0
+     - 
+   * - 32
+     - 78e0030
+     - cerise_rpo
+     - ``signoff`` (finished without ECO, lock compared)
+     - -100.5
+     - -1,088
+     - SS -8.4, TT -31.5, FF -47.7
+     - 
+     - 0
+     - 
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
@@ -430,6 +460,9 @@ Records:
   through synthesis, judged at global route.
 * ``27_clock_gates.rst``: runs 27 to 31, the one-hot lane select, the top's
   own clock root, ICGx5 clock gates and hold repair at global routing.
+* ``32_top_finished.rst``: run 32, the replay select copied per slice, the
+  top finished on its detailed route and its whole sign-off (SIGNOFF OPEN,
+  26 checks passed).
 
 A fourth clean CI run, at 8dd7550, passed all 12 steps in about 12 minutes,
 with coverage added to the function steps, a fifth, at af4ddb7, passed
