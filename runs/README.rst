@@ -483,3 +483,5 @@ A fifteenth, at 28db357 (runs 27 to 29's flow and the ECO's placement
 retry), passed all 12 steps.
 A sixteenth, at ebb6899 (the ECO's placement retry written once), passed
 all 12 steps.
+A seventeenth, at 053c4db (the replay select copies and run 32's records),
+passed all 12 steps in about 13 minutes.
