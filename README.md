@@ -116,13 +116,16 @@ Open:
   strap lying near the line where sign-off draws each lane's current;
   placed midway, the same straps read 1.73% and 1.65% in the own solve
   (run 25's layout).
-* `make signoff` has run to its end only in a clean clone of d90629d
-  (`runs/reports/28_make_signoff.txt`), where the top's layout stopped in
-  its ECO, so the top's checks and sign-off failed on missing files, and
-  the failing case of flat timing with a one-net lane SPEF was reported as
-  accepted without its expected message. A clean `make signoff` of
-  78e0030 was started and had not finished when these figures were
-  written.
+* A clean `make signoff` of 78e0030 with 4 threads
+  (`runs/reports/32_make_signoff.txt`) rebuilt both levels from RTL to GDS
+  with the same lane views and layout as run 23 and the same top DEF and
+  SPEF (the date aside) as run 32. Its floorplan, scan, four-state and
+  failing-case steps passed (flat timing's one-net lane SPEF case now
+  rejected with its expected message), the clock-tree, correlation and flat
+  timing checks failed as listed above, and the lane's sign-off gave
+  SIGNOFF PASS rpo_lane (27 checks; `lock` not compared in a clone). The
+  top's sign-off was still running when these figures were written, so
+  `make signoff` has not yet been seen to run to its end at this commit.
 * Mutants that survive: at the lane, a clock-gate enable stuck at 1
   (`u_branch_metric.u_gate`) with no effect at the lane's ports under its
   protocol; at the top, lane 3's `score_valid` reset (the top reads only the
@@ -164,7 +167,8 @@ changes. `make signoff` runs both levels to GDS, the project's own checks
 timing and each check's failing case) and `signoff run` on both levels.
 Its steps were run one by one for runs 13 to 17, 23 to 25 and 32; `make
 signoff` ran end to end in a clean clone of d90629d, whose top layout
-stopped in its ECO.
+stopped in its ECO, and at 78e0030 it ran up to the top's sign-off (see
+below).
 The test command is
 
     bash .ci/run
