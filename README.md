@@ -124,8 +124,9 @@ Open:
   rejected with its expected message), the clock-tree, correlation and flat
   timing checks failed as listed above, and the lane's sign-off gave
   SIGNOFF PASS rpo_lane (27 checks; `lock` not compared in a clone). The
-  top's sign-off was still running when these figures were written, so
-  `make signoff` has not yet been seen to run to its end at this commit.
+  top's sign-off gave SIGNOFF OPEN with 25 checks passed (slack, clocks,
+  electrical and record open, `lock` not compared), so `make signoff` ran
+  to its end in 3 hours 20 minutes and exited 1 on the failed steps.
 * Mutants that survive: at the lane, a clock-gate enable stuck at 1
   (`u_branch_metric.u_gate`) with no effect at the lane's ports under its
   protocol; at the top, lane 3's `score_valid` reset (the top reads only the
@@ -167,8 +168,7 @@ changes. `make signoff` runs both levels to GDS, the project's own checks
 timing and each check's failing case) and `signoff run` on both levels.
 Its steps were run one by one for runs 13 to 17, 23 to 25 and 32; `make
 signoff` ran end to end in a clean clone of d90629d, whose top layout
-stopped in its ECO, and at 78e0030 it ran up to the top's sign-off (see
-below).
+stopped in its ECO, and again at 78e0030 (see below).
 The test command is
 
     bash .ci/run
