@@ -136,6 +136,12 @@ same layout:
      - func SS setup -382.4 ps on paths through the lanes' pins, hold
        -29.3 ps; func FF hold -47.7 ps; shift passes
 
+A clean ``make signoff`` of 78e0030 with 4 threads rebuilt both levels
+with the same lane views and layout as run 23 and the same top DEF and
+SPEF (the date aside) as run 32, and its top sign-off gave SIGNOFF OPEN
+with 25 checks passed (``lock`` not compared in a clone;
+``runs/reports/32_make_signoff.txt``).
+
 3  The ECO's global route
 =========================
 
