@@ -9,6 +9,18 @@
 # Clock wires are estimated on M6 and M7, which carry the top's trunks
 set rc_clock_layers {M6 M7}
 
+# The top's wire estimates are calibrated per layer against extraction. Run
+# 32's correlation (routed nets over 20 um, grouped by the layer that holds
+# 80% of their length) read the flow's C per um against extraction at 0.929
+# on M2 (108 nets), 1.181 on M3 (32), 0.939 on M4 (208) and 0.786 on M6
+# (173), where the top's signals run between the lanes' M6 straps. Each of
+# those layers' C is divided by its ratio here; M5 and M7 had under 20 nets
+# and keep the technology's value. scripts/correlation.py reads this list.
+set layer_c_ratio {M2 0.929 M3 1.181 M4 0.939 M6 0.786}
+foreach {layer ratio} $layer_c_ratio {
+  lset layer_rc($layer) 1 [format %.4e [expr {[lindex $layer_rc($layer) 1] / $ratio}]]
+}
+
 # ============================================================================
 # Synthesis
 # ============================================================================
@@ -189,6 +201,16 @@ set clock_gate_tree_cell ICGx5_ASAP7_75t_L
 # gate's net.
 set early_clock_insts {u_core_reset_sync.stage2}
 
+# pclk's port drove the wire to its tree's root buffer at the tree's centre
+# (382 ps of slew at SS at global routing, 432 ps at sign-off, run 32), so
+# its root gets a buffer beside the port.
+set clock_port_buffers {pclk}
+
+# The capture gate's leaves ran along the spine (16 flops over 179 um, 136 ps
+# of clock-pin slew at TT against 60, run 32), so leaves are cut into pieces
+# of at most 60 um.
+set clock_leaf_max_span_um 60
+
 # ============================================================================
 # Global routing
 # ============================================================================
@@ -236,6 +258,16 @@ set clock_balance_max_cells 400
 # design of run 26 held 509 (FF), and the ECO that took over the repair
 # did not converge on the top (runs 21 and 24).
 set grt_hold_repair 1
+
+# Repair at global routing runs in a session of its own, in up to four
+# passes, each on the last one's routes. Run 32 repaired once, in the session
+# that had routed: setup read +11.3 ps after repair and -103.6 ps once
+# routed, 347 pins stayed over the slew limit, and sign-off read 1,141 on
+# the extraction, 927 of them within 25% of the limit. A scratch run of two
+# passes on run 32's checkpoint ended at setup -25.9 ps, hold -4.1 ps at FF
+# and 12 pins over slew, with a margin of 10%; the margin here is 20%.
+set grt_repair_passes     4
+set grt_electrical_margin 20
 
 # ============================================================================
 # Detailed routing

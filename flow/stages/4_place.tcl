@@ -44,7 +44,7 @@ source flow/stages/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin_place_ps
 
 # ----------------------------------------------------------------------------

@@ -306,6 +306,154 @@ if {[llength $early_clock_pins] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock port buffers
+# ----------------------------------------------------------------------------
+
+# The tree builder puts a clock's root buffer at the centre of its tree, and
+# the port's own driver then drives the wire to it: pclk's root buffer saw
+# 382 ps of slew at SS at global routing and 432 ps at sign-off (run 32),
+# against Liberty's 320 ps. Each clock in clock_port_buffers gets a root
+# buffer beside its port, ahead of the tree.
+if {[info exists clock_port_buffers]} {
+  foreach clock $clock_port_buffers {
+    set bterm [find_port $clock]
+    set port_net [$bterm getNet]
+    set loads [$port_net getITerms]
+    if {[llength $loads] == 0} {
+      error "clock port buffer: $clock drives no pin"
+    }
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clkport_$clock]
+    set tree_net [odb::dbNet_create $block ${clock}_port]
+    $tree_net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $tree_net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $tree_net
+    puts [format "clock port buffer: %s drives %d pins of %s from (%.1f, %.1f)" [$buffer getName] \
+      [llength $loads] $clock [expr {$x / double([$block getDbUnitsPerMicron])}] \
+      [expr {$y / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Long leaves
+# ----------------------------------------------------------------------------
+
+# The tree builder can give one leaf buffer sinks along much of a narrow
+# strip: in run 32, clknet_leaf_11_u_search.capture_clk had 16 flops over
+# 179 um of the spine, and sign-off read 136 ps of clock-pin slew at TT
+# against the 60 ps limit. Where the level sets clock_leaf_max_span_um, each
+# leaf net whose sinks spread further along their longer side is cut there
+# into pieces no longer than that. Each piece gets a copy of the leaf buffer
+# at its sinks' centre, driven from the leaf buffer's own input net, so that
+# every sink stays at the depth it had.
+proc leaf_sinks {net clock_buffers} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] in $clock_buffers} {
+      return {}
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+if {[info exists clock_leaf_max_span_um]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set max_span [expr {round($clock_leaf_max_span_um * $dbu)}]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_buffers} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend leaves $inst $net
+    }
+  }
+  set split_leaves 0
+  set added_buffers 0
+  foreach {driver net} $leaves {
+    set sinks [leaf_sinks $net $clock_buffers]
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set points {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        error "long leaves: [[$iterm getInst] getName] has no pin position"
+      }
+      lappend points [list $x $y $iterm]
+    }
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set pieces {}
+    set piece {}
+    set start [lindex $points 0 $axis]
+    foreach point $points {
+      if {[lindex $point $axis] - $start > $max_span} {
+        lappend pieces $piece
+        set piece {}
+        set start [lindex $point $axis]
+      }
+      lappend piece $point
+    }
+    lappend pieces $piece
+    if {[llength $pieces] == 1} {
+      continue
+    }
+    set input_net [[$driver findITerm A] getNet]
+    set index 0
+    foreach piece $pieces {
+      set sx 0
+      set sy 0
+      foreach point $piece {
+        incr sx [lindex $point 0]
+        incr sy [lindex $point 1]
+      }
+      set cx [expr {$sx / [llength $piece]}]
+      set cy [expr {$sy / [llength $piece]}]
+      if {$index == 0} {
+        $driver setLocation $cx $cy
+      } else {
+        set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$index]
+        set piece_net [odb::dbNet_create $block [$net getName]_split$index]
+        $piece_net setSigType CLOCK
+        $buffer setLocation $cx $cy
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm Y] connect $piece_net
+        foreach point $piece {
+          set iterm [lindex $point 2]
+          $iterm disconnect
+          $iterm connect $piece_net
+        }
+        incr added_buffers
+      }
+      incr index
+    }
+    incr split_leaves
+    puts [format "long leaf: %s, %d sinks over %.1f um, in %d pieces" [$net getName] [llength $sinks] \
+      [expr {([lindex $points end $axis] - [lindex $points 0 $axis]) / double($dbu)}] [llength $pieces]]
+  }
+  puts "long leaves: $split_leaves cut, $added_buffers buffers added"
+}
+
+# ----------------------------------------------------------------------------
 # Constraints with the tree
 # ----------------------------------------------------------------------------
 
@@ -319,7 +467,7 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin_cts_ps
 
 repair_hold

@@ -3,15 +3,29 @@
 # ============================================================================
 
 source flow/stages/setup.tcl
-begin_stage 6_grt
+
+# A level that sets grt_repair_passes is repaired in a session of its own,
+# started from this one's checkpoint once the routes and the clock balance
+# stand. In run 32 the top's hold repair, in the session that had routed and
+# balanced the tree, took 40 minutes to insert 3 buffers for 2,612 endpoints;
+# in a fresh session on that stage's checkpoint it inserted 661 in about a
+# minute and met hold at FF before the reroute (scratch run on run 32).
+set repair_session [info exists ::env(GRT_REPAIR_SESSION)]
+if {!$repair_session} {
+  begin_stage 6_grt
+}
+set repair_passes 0
+if {[info exists grt_repair_passes]} {
+  set repair_passes $grt_repair_passes
+}
 
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
 
 # Both corners are reported from here, because the global routes exist only
-# in this session
-open_checkpoint_corners 5_cts
+# in this session and its repair session
+open_checkpoint_corners [expr {$repair_session ? "6_grt_balanced" : "5_cts"}]
 
 set_wire_rc -clock -layer $cts_wire_layer
 set ::clock_tree_built 1
@@ -28,64 +42,123 @@ foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_iterations $grt_congestion_iterations \
-  -congestion_report_file $build_dir/reports/6_grt_congestion_first.rpt -verbose
+if {!$repair_session} {
+  global_route -congestion_iterations $grt_congestion_iterations \
+    -congestion_report_file $build_dir/reports/6_grt_congestion_first.rpt -verbose
 
-# ----------------------------------------------------------------------------
-# Clock balance
-# ----------------------------------------------------------------------------
+  # --------------------------------------------------------------------------
+  # Clock balance
+  # --------------------------------------------------------------------------
 
-# Where the level asks for it, early branches of the routed tree are padded
-# in a few passes. Each pass measures the pads' delay for the next.
-if {[info exists clock_balance_target]} {
-  source flow/stages/clock_balance.tcl
-  estimate_parasitics -global_routing
-  set balance_step $clock_balance_pad_ps
-  foreach clock $clock_balance_clocks {
-    set balance_target $clock_balance_target
-    for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
-      global_route -start_incremental
-      lassign [balance_clock_tree $clock $balance_target $balance_step $clock_balance_buffer \
-        $clock_balance_max_cells] added balance_target
-      detailed_placement
-      global_route -end_incremental
-      estimate_parasitics -global_routing
-      if {$added == 0} {
-        break
+  # Where the level asks for it, early branches of the routed tree are padded
+  # in a few passes. Each pass measures the pads' delay for the next.
+  if {[info exists clock_balance_target]} {
+    source flow/stages/clock_balance.tcl
+    estimate_parasitics -global_routing
+    set balance_step $clock_balance_pad_ps
+    foreach clock $clock_balance_clocks {
+      set balance_target $clock_balance_target
+      for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+        global_route -start_incremental
+        lassign [balance_clock_tree $clock $balance_target $balance_step $clock_balance_buffer \
+          $clock_balance_max_cells] added balance_target
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        if {$added == 0} {
+          break
+        }
+        set balance_step [expr {1.1 * [clock_balance_step_ps]}]
       }
-      set balance_step [expr {1.1 * [clock_balance_step_ps]}]
     }
+
+    # Repair would stop on EST-0104 (inconsistent parasitics state) after
+    # these edits, unless the estimate starts afresh from placement
+    estimate_parasitics -placement
   }
 
-  # Repair would stop on EST-0104 (inconsistent parasitics state) after
-  # these edits, unless the estimate starts afresh from placement
-  estimate_parasitics -placement
+  # --------------------------------------------------------------------------
+  # Repair on global-route parasitics
+  # --------------------------------------------------------------------------
+
+  estimate_parasitics -global_routing
+  puts [format "global route before repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (SS), %.1f ps (FF)" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+
+  if {$repair_passes > 0} {
+    write_checkpoint 6_grt_balanced
+    exec env GRT_REPAIR_SESSION=1 openroad -exit -no_init -no_splash -threads $::env(THREADS) [info script] \
+      >@ stdout 2>@ stderr
+    file delete $build_dir/6_grt_balanced.odb
+    exit
+  }
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin_grt_ps
+
+  if {![info exists grt_hold_repair] || $grt_hold_repair} {
+    repair_hold $hold_margin_grt_ps
+  }
+
+  detailed_placement
+  check_placement -verbose
+  global_connect
+
+  utl::teeStringBegin
+  global_route -end_incremental -congestion_report_file $build_dir/reports/6_grt_congestion.rpt -verbose
+  set grt_log [utl::teeStringEnd]
+} else {
+
+  # --------------------------------------------------------------------------
+  # Repair passes
+  # --------------------------------------------------------------------------
+
+  # The resizer times the nets that it changes without their new routes, and
+  # the incremental route that follows can cost setup again (in the scratch run
+  # on run 32, +11.1 ps after repair read -25.9 ps once routed). Each pass
+  # therefore repairs on the last pass's routes, until slack and the
+  # electrical limits are met or the level's passes are spent. Slew and
+  # capacitance are repaired with the margin of grt_electrical_margin (in %),
+  # since extraction reads more than this stage's estimate.
+  set electrical_margin 0
+  if {[info exists grt_electrical_margin]} {
+    set electrical_margin $grt_electrical_margin
+  }
+  estimate_parasitics -global_routing
+  set grt_log ""
+  for {set pass 1} {$pass <= $repair_passes} {incr pass} {
+    set pass_setup [sta::worst_slack -max -corner slow]
+    set pass_hold  [sta::worst_slack -min -corner fast]
+    set pass_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts [format "global route repair pass %d: setup WNS %.1f ps, hold WNS %.1f ps (FF), %d pins over slew or capacitance" \
+      $pass $pass_setup $pass_hold $pass_electrical]
+    if {$pass > 1 && $pass_setup >= 0.0 && $pass_hold >= 0.0 && $pass_electrical == 0} {
+      break
+    }
+
+    global_route -start_incremental
+    repair_electrical -slew_margin $electrical_margin -cap_margin $electrical_margin
+    repair_timing -setup -setup_margin $setup_margin_grt_ps
+    repair_hold $hold_margin_grt_ps
+
+    detailed_placement
+    check_placement -verbose
+    global_connect
+
+    utl::teeStringBegin
+    global_route -end_incremental -congestion_report_file $build_dir/reports/6_grt_congestion.rpt -verbose
+    set grt_log [utl::teeStringEnd]
+
+    # As after the clock balance, the estimate starts afresh (EST-0104)
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+  }
+  if {$grt_log eq ""} {
+    error "global route repair: no pass ran"
+  }
 }
-
-# ----------------------------------------------------------------------------
-# Repair on global-route parasitics
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -global_routing
-puts [format "global route before repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (SS), %.1f ps (FF)" \
-  [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
-  [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
-
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin_grt_ps
-
-if {![info exists grt_hold_repair] || $grt_hold_repair} {
-  repair_hold $hold_margin_grt_ps
-}
-
-detailed_placement
-check_placement -verbose
-global_connect
-
-utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_grt_congestion.rpt -verbose
-set grt_log [utl::teeStringEnd]
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -83,6 +83,25 @@ proc repair_hold {{margin_ps {}} {setup_margin_ps 0}} {
   }
 }
 
+# repair_design leaves alone the nets of inputs held by case analysis, and
+# sign-off still judges their slew (run 32: the top's test_mode net, 1.008 ns
+# at SS on its way to eight lanes). The level's port_buffer_held_inputs are
+# freed while it runs, and the constraints are read again afterwards.
+proc repair_electrical {args} {
+  global port_buffer_held_inputs
+  set held {}
+  if {[info exists port_buffer_held_inputs]} {
+    set held [get_ports $port_buffer_held_inputs]
+  }
+  if {[llength $held] > 0} {
+    unset_case_analysis $held
+  }
+  repair_design {*}$args
+  if {[llength $held] > 0} {
+    read_constraints
+  }
+}
+
 # A stage removes its own checkpoint first, so that a failed run leaves none
 proc begin_stage {stage} {
   global build_dir
