@@ -60,26 +60,9 @@ def read_tech(path, level):
         raise ValueError(f"no layer_rc in {path}")
     settings = os.path.join("flow", "settings", f"{level}.tcl")
     with open(settings) as source:
-        settings_text = source.read()
-    match = re.search(r"^set\s+max_routing_layer\s+(\w+)\s*$", settings_text, re.M)
+        match = re.search(r"^set\s+max_routing_layer\s+(\w+)\s*$", source.read(), re.M)
     if not match:
         raise ValueError(f"no max_routing_layer in {settings}")
-    # A level's calibration divides a layer's C by its ratio, as the
-    # settings file does for the flow
-    ratios = {}
-    calibration = re.search(r"^set\s+layer_c_ratio\s+\{([^}]*)\}\s*$", settings_text, re.M)
-    if calibration:
-        words = calibration.group(1).split()
-        if len(words) % 2 != 0:
-            raise ValueError(f"layer_c_ratio in {settings} is not a list of layer and ratio pairs")
-        for layer, ratio in zip(words[0::2], words[1::2]):
-            if layer not in layer_rc:
-                raise ValueError(f"layer_c_ratio in {settings} names {layer}, which has no layer_rc")
-            ratios[layer] = float(ratio)
-    elif re.search(r"layer_c_ratio", settings_text):
-        raise ValueError(f"unparsed layer_c_ratio in {settings}")
-    for layer, ratio in ratios.items():
-        layer_rc[layer] = float(f"{layer_rc[layer] / ratio:.4e}")
     top_layer = match.group(1)
     top = re.search(r"^set\s+layer_top_rc\(" + top_layer + r"\)\s+\{(\S+)\s+(\S+)\}\s*$", text, re.M)
     if not top:

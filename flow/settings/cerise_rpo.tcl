@@ -9,18 +9,6 @@
 # Clock wires are estimated on M6 and M7, which carry the top's trunks
 set rc_clock_layers {M6 M7}
 
-# The top's wire estimates are calibrated per layer against extraction. Run
-# 32's correlation (routed nets over 20 um, grouped by the layer that holds
-# 80% of their length) read the flow's C per um against extraction at 0.929
-# on M2 (108 nets), 1.181 on M3 (32), 0.939 on M4 (208) and 0.786 on M6
-# (173), where the top's signals run between the lanes' M6 straps. Each of
-# those layers' C is divided by its ratio here; M5 and M7 had under 20 nets
-# and keep the technology's value. scripts/correlation.py reads this list.
-set layer_c_ratio {M2 0.929 M3 1.181 M4 0.939 M6 0.786}
-foreach {layer ratio} $layer_c_ratio {
-  lset layer_rc($layer) 1 [format %.4e [expr {[lindex $layer_rc($layer) 1] / $ratio}]]
-}
-
 # ============================================================================
 # Synthesis
 # ============================================================================
@@ -268,6 +256,14 @@ set grt_hold_repair 1
 # and 12 pins over slew, with a margin of 10%; the margin here is 20%.
 set grt_repair_passes     4
 set grt_electrical_margin 20
+
+# Hold at FF reads better on the extraction than on global routes. On run
+# 32, the 891 endpoints within 20 ps at global routing read 18.4 ps more on
+# average after routing, and the registers' clock arrivals 19.8 ps less
+# (13.6 ps standard deviation); a margin of 20 ps there gave run 33 4,105
+# hold buffers in its first pass. The top repairs hold at global routing
+# with 5 ps.
+set hold_margin_grt_ps 5
 
 # ============================================================================
 # Detailed routing

@@ -26,3 +26,9 @@ set eco_route_end_iteration 30
 # (run 29, scratch). Until the top has an ECO that routes, it runs no round
 # and is finished on its detailed route.
 set eco_round_limit 0
+
+# What the detailed route leaves is mended by threshold-voltage swaps
+# between masters of the same size and pin shapes, which need no routing.
+# On run 32's route, one NOR2xp67 on the worst path taken from LVT to SLVT
+# raised setup from -100.5 to -95.6 ps on the flow's extraction (scratch).
+set eco_vt_swap 1

@@ -4,15 +4,19 @@
 
 source flow/stages/setup.tcl
 
-# A level that sets grt_repair_passes is repaired in a session of its own,
-# started from this one's checkpoint once the routes and the clock balance
-# stand. In run 32 the top's hold repair, in the session that had routed and
-# balanced the tree, took 40 minutes to insert 3 buffers for 2,612 endpoints;
-# in a fresh session on that stage's checkpoint it inserted 661 in about a
-# minute and met hold at FF before the reroute (scratch run on run 32).
-set repair_session [info exists ::env(GRT_REPAIR_SESSION)]
-if {!$repair_session} {
+# A level that sets grt_repair_passes repairs in sessions of its own, one
+# pass each, started from this one's checkpoint once the routes and the
+# clock balance stand. With every net's global route in the session, the
+# top's hold repair took 40 minutes to insert 3 buffers for 2,612 endpoints
+# (run 32) and had inserted none after 8 minutes on 1,113 (run 34); a
+# session that reads the routes only from the checkpoint inserted 661 in
+# about a minute (scratch run on run 32).
+set repair_session 0
+if {[info exists ::env(GRT_REPAIR_SESSION)]} {
+  set repair_session $::env(GRT_REPAIR_SESSION)
+} else {
   begin_stage 6_grt
+  file delete -force $build_dir/reports/6_grt_route.log
 }
 set repair_passes 0
 if {[info exists grt_repair_passes]} {
@@ -25,7 +29,7 @@ if {[info exists grt_repair_passes]} {
 
 # Both corners are reported from here, because the global routes exist only
 # in this session and its repair session
-open_checkpoint_corners [expr {$repair_session ? "6_grt_balanced" : "5_cts"}]
+open_checkpoint_corners [expr {$repair_session ? "6_grt_repair" : "5_cts"}]
 
 set_wire_rc -clock -layer $cts_wire_layer
 set ::clock_tree_built 1
@@ -87,10 +91,10 @@ if {!$repair_session} {
     [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 
   if {$repair_passes > 0} {
-    write_checkpoint 6_grt_balanced
+    write_checkpoint 6_grt_repair
     exec env GRT_REPAIR_SESSION=1 openroad -exit -no_init -no_splash -threads $::env(THREADS) [info script] \
       >@ stdout 2>@ stderr
-    file delete $build_dir/6_grt_balanced.odb
+    file delete $build_dir/6_grt_repair.odb
     exit
   }
 
@@ -116,28 +120,26 @@ if {!$repair_session} {
   # --------------------------------------------------------------------------
 
   # The resizer times the nets that it changes without their new routes, and
-  # the incremental route that follows can cost setup again (in the scratch run
-  # on run 32, +11.1 ps after repair read -25.9 ps once routed). Each pass
-  # therefore repairs on the last pass's routes, until slack and the
-  # electrical limits are met or the level's passes are spent. Slew and
-  # capacitance are repaired with the margin of grt_electrical_margin (in %),
-  # since extraction reads more than this stage's estimate.
+  # the incremental route that follows can cost setup again (in the scratch
+  # run on run 32, +11.1 ps after repair read -25.9 ps once routed). Each
+  # pass therefore repairs on the last pass's routes, until slack and the
+  # electrical limits are met or the level's passes are spent; the session
+  # after the last pass only measures. Slew and capacitance are repaired
+  # with the margin of grt_electrical_margin (in %), since extraction reads
+  # more than this stage's estimate.
   set electrical_margin 0
   if {[info exists grt_electrical_margin]} {
     set electrical_margin $grt_electrical_margin
   }
+  set pass $repair_session
   estimate_parasitics -global_routing
-  set grt_log ""
-  for {set pass 1} {$pass <= $repair_passes} {incr pass} {
-    set pass_setup [sta::worst_slack -max -corner slow]
-    set pass_hold  [sta::worst_slack -min -corner fast]
-    set pass_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    puts [format "global route repair pass %d: setup WNS %.1f ps, hold WNS %.1f ps (FF), %d pins over slew or capacitance" \
-      $pass $pass_setup $pass_hold $pass_electrical]
-    if {$pass > 1 && $pass_setup >= 0.0 && $pass_hold >= 0.0 && $pass_electrical == 0} {
-      break
-    }
-
+  set pass_setup [sta::worst_slack -max -corner slow]
+  set pass_hold  [sta::worst_slack -min -corner fast]
+  set pass_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "global route repair pass %d: setup WNS %.1f ps, hold WNS %.1f ps (FF), %d pins over slew or capacitance" \
+    $pass $pass_setup $pass_hold $pass_electrical]
+  if {$pass <= $repair_passes &&
+      !($pass > 1 && $pass_setup >= 0.0 && $pass_hold >= 0.0 && $pass_electrical == 0)} {
     global_route -start_incremental
     repair_electrical -slew_margin $electrical_margin -cap_margin $electrical_margin
     repair_timing -setup -setup_margin $setup_margin_grt_ps
@@ -146,18 +148,36 @@ if {!$repair_session} {
     detailed_placement
     check_placement -verbose
     global_connect
+    global_route -end_incremental
 
+    # The incremental route of a session that read its routes from the
+    # checkpoint knows only the nets that it routes itself. In run 33 the
+    # passes rerouted 8,377 nets into a map that held none of the others
+    # (5.9% against 14.2% of the resources used in run 32), and the detailed
+    # router began with 41,856 markers and still had 31,013 after two
+    # iterations. So every net is routed again after each pass, and the
+    # next pass starts a session of its own.
     utl::teeStringBegin
-    global_route -end_incremental -congestion_report_file $build_dir/reports/6_grt_congestion.rpt -verbose
+    global_route -congestion_iterations $grt_congestion_iterations \
+      -congestion_report_file $build_dir/reports/6_grt_congestion.rpt -verbose
     set grt_log [utl::teeStringEnd]
+    set log [open $build_dir/reports/6_grt_route.log w]
+    puts -nonewline $log $grt_log
+    close $log
 
-    # As after the clock balance, the estimate starts afresh (EST-0104)
-    estimate_parasitics -placement
-    estimate_parasitics -global_routing
+    write_checkpoint 6_grt_repair
+    exec env GRT_REPAIR_SESSION=[expr {$pass + 1}] openroad -exit -no_init -no_splash -threads $::env(THREADS) \
+      [info script] >@ stdout 2>@ stderr
+    exit
   }
-  if {$grt_log eq ""} {
-    error "global route repair: no pass ran"
+
+  # The overflow is the last full route's
+  if {![file exists $build_dir/reports/6_grt_route.log]} {
+    error "global route repair: no pass routed"
   }
+  set log [open $build_dir/reports/6_grt_route.log]
+  set grt_log [read $log]
+  close $log
 }
 
 # ----------------------------------------------------------------------------

@@ -187,6 +187,147 @@ if {!(($setup_wns >= $setup_target_ps && $hold_wns >= $hold_target_ps && $electr
 }
 
 # ----------------------------------------------------------------------------
+# Threshold-voltage swaps
+# ----------------------------------------------------------------------------
+
+# A level that sets eco_vt_swap mends what the rounds leave by swapping cells
+# between threshold flavours of the same cell (the _L, _R and _SL masters).
+# Only a master of the same size with the same pin shapes is taken, so the
+# routed wires stay as they are and the extraction still holds. Setup misses
+# take a faster flavour on the worst paths; hold misses a slower one on the
+# hold paths' cells that have setup slack to spare. A pass whose swaps cost
+# the other check more than they gain is undone.
+proc master_pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [list [$mterm getName] [lsort $boxes]]
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+}
+
+# The flavour's master, where it is faster (setup) or slower (hold) than
+# the cell's own; SLVT is the fastest and RVT the slowest
+proc vt_flavour {master_name flavour delay} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master_name -> base current]} {
+    return ""
+  }
+  set rank [dict create SL 0 L 1 R 2]
+  set step [expr {[dict get $rank $flavour] - [dict get $rank $current]}]
+  if {($delay eq "max" && $step >= 0) || ($delay eq "min" && $step <= 0)} {
+    return ""
+  }
+  return $base$flavour
+}
+
+# Cells on the paths whose slack lies below target_ps, each with a master of
+# the flavour named for its direction
+proc vt_swap_candidates {delay target_ps order} {
+  global dont_use_cells route_barred_cells clock_buffers
+  set db [ord::get_db]
+  set candidates [dict create]
+  set path_ends [find_timing_paths -path_delay $delay -group_path_count 200 -endpoint_path_count 1 \
+    -sort_by_slack -slack_max [expr {$target_ps - 1e-3}]]
+  foreach path_end $path_ends {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $candidates [$inst getName]] || [[$iterm getNet] getSigType] eq "CLOCK" ||
+          [[$inst getMaster] getName] in $clock_buffers} {
+        continue
+      }
+      set master [$inst getMaster]
+      foreach flavour $order {
+        set name [vt_flavour [$master getName] $flavour $delay]
+        if {$name eq ""} {
+          continue
+        }
+        set barred 0
+        foreach pattern [concat $dont_use_cells $route_barred_cells] {
+          if {[string match $pattern $name]} {
+            set barred 1
+          }
+        }
+        set other [$db findMaster $name]
+        if {$barred || $other eq "NULL" || [get_lib_cells -quiet */$name] eq ""} {
+          continue
+        }
+        if {[master_pin_shapes $master] ne [master_pin_shapes $other]} {
+          continue
+        }
+        dict set candidates [$inst getName] [list $inst $name]
+        break
+      }
+    }
+  }
+  return $candidates
+}
+
+proc vt_swap_pass {delay target_ps order guard_delay guard_floor_ps} {
+  set guard_corner [expr {$guard_delay eq "max" ? "slow" : "fast"}]
+  set candidates [vt_swap_candidates $delay $target_ps $order]
+  set undo {}
+  dict for {name candidate} $candidates {
+    lassign $candidate inst new_master
+    lappend undo $inst [[$inst getMaster] getName]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$new_master] 0]
+  }
+  set guard [sta::worst_slack -$guard_delay -corner $guard_corner]
+  if {[llength $undo] > 0 && $guard < $guard_floor_ps} {
+    foreach {inst old_master} $undo {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$old_master] 0]
+    }
+    return [list 0 1]
+  }
+  return [list [expr {[llength $undo] / 2}] 0]
+}
+
+set vt_swaps 0
+if {[info exists eco_vt_swap] && $eco_vt_swap} {
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set setup_now [sta::worst_slack -max -corner slow]
+    set hold_now  [sta::worst_slack -min -corner fast]
+    if {$setup_now >= $setup_target_ps} {
+      break
+    }
+    lassign [vt_swap_pass max $setup_target_ps {SL L} min [expr {min($hold_now, $hold_target_ps)}]] swapped undone
+    puts [format "vt swap pass %d (setup): %d cells faster%s, setup WNS %.1f ps, hold WNS %.1f ps (FF)" $pass $swapped \
+      [expr {$undone ? ", undone for hold" : ""}] [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+    incr vt_swaps $swapped
+    if {$swapped == 0} {
+      break
+    }
+  }
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set setup_now [sta::worst_slack -max -corner slow]
+    set hold_now  [sta::worst_slack -min -corner fast]
+    if {$hold_now >= $hold_target_ps} {
+      break
+    }
+    lassign [vt_swap_pass min $hold_target_ps {L R} max [expr {min($setup_now, $setup_target_ps)}]] swapped undone
+    puts [format "vt swap pass %d (hold): %d cells slower%s, setup WNS %.1f ps, hold WNS %.1f ps (FF)" $pass $swapped \
+      [expr {$undone ? ", undone for setup" : ""}] [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+    incr vt_swaps $swapped
+    if {$swapped == 0} {
+      break
+    }
+  }
+  write_checkpoint 7_eco
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
@@ -200,6 +341,7 @@ puts $report [format "%-32s %10.1f ps" "worst hold slack (FF, OCV)" [sta::worst_
 puts $report [format "%-32s %10.1f ps" "total negative hold slack (FF)" [sta::total_negative_slack -min -corner fast]]
 puts $report [format "%-32s %10d" "repair rounds" $rounds]
 puts $report [format "%-32s %10d" "nets routed again" $touched_total]
+puts $report [format "%-32s %10d" "threshold-voltage swaps" $vt_swaps]
 puts $report [format "%-32s %10d" "router DRC markers" $drc_count]
 close $report
 
