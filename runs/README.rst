@@ -419,6 +419,66 @@ commit, which holds the same sources.
      - 
      - 0
      - 
+   * - 33
+     - 084f097
+     - cerise_rpo
+     - global route (calibrated C, passes in one session)
+     - +18.5
+     - 0.0
+     - SS +22.1, FF +20.0
+     - 0
+     - 
+     - 4,105 hold buffers in pass 1
+   * - 33
+     - 084f097
+     - cerise_rpo
+     - detailed route (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 31,013 after 2 iterations
+     - 
+   * - 34
+     - 01c92a5
+     - cerise_rpo
+     - global route (four passes, a session and full route each)
+     - -102.8
+     - -722.3
+     - SS -22.4, FF -77.5
+     - 0
+     - 
+     - 2,506.4 um2
+   * - 34
+     - 01c92a5
+     - cerise_rpo
+     - detailed route (17.3 min)
+     - -67.1
+     - -391.1
+     - SS -32.2
+     - 
+     - 0
+     - 
+   * - 34
+     - 01c92a5
+     - cerise_rpo
+     - ECO stage (266 threshold-voltage swaps, no routing)
+     - +2.8
+     - 0.0
+     - SS -6.2, FF -50.4
+     - 
+     - 0
+     - 
+   * - 34
+     - 01c92a5
+     - cerise_rpo
+     - ``signoff`` (lock compared)
+     - -24.3
+     - -72.7
+     - SS -6.2, TT -25.0, FF -50.4
+     - 
+     - 0
+     - 
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
@@ -463,6 +523,9 @@ Records:
 * ``32_top_finished.rst``: run 32, the replay select copied per slice, the
   top finished on its detailed route and its whole sign-off (SIGNOFF OPEN,
   26 checks passed).
+* ``33_top_grt_repair.rst``: runs 33 and 34, the repair at global routing
+  in passes, the pclk port buffer, cut clock leaves, threshold-voltage
+  swaps in the ECO stage, and run 34's whole sign-off (SIGNOFF OPEN).
 
 A fourth clean CI run, at 8dd7550, passed all 12 steps in about 12 minutes,
 with coverage added to the function steps, a fifth, at af4ddb7, passed
@@ -485,3 +548,5 @@ A sixteenth, at ebb6899 (the ECO's placement retry written once), passed
 all 12 steps.
 A seventeenth, at 053c4db (the replay select copies and run 32's records),
 passed all 12 steps in about 13 minutes.
+An eighteenth, at 01c92a5 (the repair passes at global routing and the
+threshold-voltage swaps), passed all 12 steps.

@@ -9,21 +9,23 @@ valid/ready port. It is built on ASAP7 at 850 MHz with the team's own Yosys
 and OpenROAD Tcl flow, as eight hardened lanes (`rpo_lane`) and a top level
 (`cerise_rpo`) with 16 SRAMs.
 
-<img src="runs/img/cerise_rpo_final_run32.png" width="560" alt="cerise_rpo finished in run 32: eight lanes in two rows around the spine, M7 over them">
+<img src="runs/img/cerise_rpo_final_run34.png" width="560" alt="cerise_rpo finished in run 34: eight lanes in two rows around the spine, M7 over them">
 
 The design is **not signed off**. The lane (`rpo_lane`) is: its sign-off
-run 23 gave SIGNOFF PASS with 27 checks passed, and rebuilds at 28db357
-and ebb6899 gave the same DEF, LEF, Liberty views and SPEF. The top
-(`cerise_rpo`) has a finished layout and a whole sign-off for the first
-time since run 25: run 32 (built from synthesis at 0610f43, finished at
-78e0030 on its detailed route, because the top's ECO does not route) gave
-SIGNOFF OPEN with 26 checks passed, the lock compared, and slack, clocks,
-electrical and record open (setup -100.5 ps at SS, hold -47.7 ps at FF,
-1,141 pins over the slew limit). DRC, LVS, IR drop, equivalence, gate-level
-simulation, bench, coverage and mutants pass on it. RTL freeze is declared
-at 0610f43. Each figure names the run that made it, and
-`runs/README.rst` gives each run's commit. The figures of this README come
-from the commit 78e0030 and earlier.
+run 23 gave SIGNOFF PASS with 27 checks passed, and rebuilds at 28db357,
+ebb6899 and 78e0030 gave the same DEF, LEF, Liberty views and SPEF. The top
+(`cerise_rpo`) has a finished layout from run 34 (built from synthesis at
+01c92a5, repaired at global routing in passes, finished on its detailed
+route with threshold-voltage swaps and no routed ECO), whose whole
+sign-off gave SIGNOFF OPEN with 26 checks passed, the lock compared,
+and slack, clocks, electrical and record open: setup -24.3 ps at SS on one scan input path,
+hold -50.4 ps at FF (448 endpoints), 298 pins over the slew limit
+(run 32: setup -100.5 ps, hold -47.7 ps at FF, 1,141 pins).
+DRC, LVS, IR drop, equivalence, gate-level simulation, bench, coverage
+and mutants pass on it.
+RTL freeze is declared at 0610f43. Each figure names the run that made it,
+and `runs/README.rst` gives each run's commit. The figures of this README
+come from the commit 01c92a5 and earlier.
 
 ## Targets and results
 
@@ -33,24 +35,24 @@ The specification's targets and the measured results are listed below.
 |---|---|---|---|
 | Core clock, lane setup at SS with 5% OCV, extracted | 850 MHz (1,176 ps) | lane +7.1 ps (func), +6,620.6 ps (shift) | 23 (`signoff`) |
 | Lane hold, extracted, both modes | no violation | +43.8 ps SS, +26.3 ps TT, +6.3 ps FF | 23 (`signoff`) |
-| Top setup and hold, both modes, SS and FF, extracted | no violation | finished without ECO: setup -100.5 ps at SS (func), output setup -20.4 ps, hold -8.4 ps SS, -31.5 ps TT, -47.7 ps FF (both modes) | 32 (`signoff`) |
-| Flat timing across the hierarchy | no violation | func: setup -382.4 ps SS (through the lanes' pins), hold -29.3 ps SS, -47.7 ps FF; shift passes | 32 (`scripts/flat_timing.py`) |
-| Window interval | at most 4,150 cycles | 4,145 | 32 (`signoff` bench) |
-| Turnaround, last sample to next pass | at most 54 cycles | 50 | 32 (`signoff` bench) |
+| Top setup and hold, both modes, SS and FF, extracted | no violation | finished without a routed ECO, 266 threshold-voltage swaps: setup -24.3 ps at SS (func, `scan_in[2]` to `u_lane0/scan_in[2]`, 4 endpoints), hold -6.2 ps SS, -25.0 ps TT, -50.4 ps FF (both modes, 448 endpoints at FF); run 32: setup -100.5 ps, hold -47.7 ps FF | 34, 32 (`signoff`) |
+| Flat timing across the hierarchy | no violation | func: setup -254.6 ps SS, hold -55.3 ps SS, -62.8 ps FF; shift: hold -14.8 ps SS, -25.6 ps FF (run 32: func setup -382.4 ps, shift passed) | 34 (`scripts/flat_timing.py`) |
+| Window interval | at most 4,150 cycles | 4,145 | 34 (`signoff` bench) |
+| Turnaround, last sample to next pass | at most 54 cycles | 50 | 34 (`signoff` bench) |
 | Add-compare-select | one cycle | one cycle (`rtl/rpo_acs.sv`) | by construction |
 | Lane size | about 25,000 cells | 24,927 logic cells (26,557 with buffers) at synthesis, 31,398 placed with tree, hold buffers and fill | 23 |
 | Top's own size | about 16,000 cells | 11,742 logic cells at synthesis, 12,882 placed, 16,512 routed with the tree and hold buffers | 24, 25 |
 | Whole design | about 216,000 placed cells | 211,150 cells over both levels (sign-off's count) | 25 (`signoff`) |
 | Equalizer taps | 8 to 12 | 12 | 01 |
-| SLVT share | at most 32% | lane 0.4%, top 1.1%, routed | 23, 32 (own clock-tree check) |
+| SLVT share | at most 32% | lane 0.4%, top 1.6%, routed | 23, 34 (own clock-tree check) |
 | Lane starting utilization | 52% | 52.9% after the scan swap | 13 |
 | Spine and channels | at most 12 um | 11.88 um spine, 11.95 um channels | 16 (`make check-floorplan`) |
-| Static IR drop | 0.4% lane, 1.6% top | lane 0.331% (2.31 mV); top 1.52% (10.6 mV, VSS) | 23, 32 (`signoff`) |
-| Router and sign-off DRC | none | lane 0 and 0; top 0 and 0 | 23, 32 |
-| Power (workload) | reported | lane 22.19 mW; top with its eight lanes 179.25 mW | 23, 32 (`signoff`) |
-| Top clock after global routing (SS) | | sinks 474.1 to 621.9 ps before padding, 576.7 to 658.4 ps after; setup -103.6 ps, hold -27.6 ps SS and -78.9 ps FF after repair; detailed route setup -100.5 ps, hold -8.4 ps SS, 0 markers in 21.3 min | 32 (flow) |
-| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 37.4 ps; top clk 99.5 ps SS, 90.8 ps FF, insertion 583.9 to 683.3 ps SS, pclk 98.6 ps SS (both fail) | 23, 32 (`check_clock_tree.tcl`) |
-| Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.929, M3 1.181, M4 0.939, M6 0.786; 30.2%, 35.9%, 64.2% (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm) | 23, 32 (`correlation.py`) |
+| Static IR drop | 0.4% lane, 1.6% top | lane 0.331% (2.31 mV); top 1.52% (10.6 mV, VSS), VDD 0.92% | 23, 34 (`signoff`) |
+| Router and sign-off DRC | none | lane 0 and 0; top 0 and 0 | 23, 34 |
+| Power (workload) | reported | lane 22.19 mW; top with its eight lanes 179.37 mW | 23, 34 (`signoff`) |
+| Top clock after global routing (SS) | | sinks 477.6 to 637.0 ps before padding, 588.9 to 647.9 ps after; setup -102.8 ps, hold -22.4 ps SS and -77.5 ps FF after four repair passes and a full route; detailed route setup -67.1 ps, hold -32.2 ps SS, 0 markers in 17.3 min | 34 (flow) |
+| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 37.4 ps; top clk 157.9 ps SS, 137.5 ps FF, insertion 639.0 to 796.8 ps SS, pclk 52.0 ps SS, lanes up to 101.1 ps before the top's mean (both fail) | 23, 34 (`check_clock_tree.tcl`) |
+| Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.910, M3 1.164, M4 0.954, M6 0.765, M7 0.956; 34.9%, 39.6%, 82.3% (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm) | 23, 34 (`correlation.py`) |
 | Scan shift through every chain | every chain | lane 4 of 4 (9 of 9 checks), top 40 of 40 | 23, 32 (`check_scan_shift.py`) |
 | No control output unknown after reset (Icarus) | every output | 13 of 13 at both levels | CI at 5229b44 |
 | Testbench, coverage, mutants | pass | lane: bench 9/9, lines and branches 100%, mutants 96.7%, control 100%; top: bench 14/14, lines 99.2%, branches 98.7%, mutants 96.7%, control 100% | 23, 25 (`signoff`) |
@@ -71,52 +73,57 @@ holds the same resistance as sign-off's (`runs/23_via_resistance.rst`).
 
 Open:
 
-* The top is finished without an ECO (run 32, `runs/32_top_finished.rst`),
-  so its slew, capacitance and hold misses stay in the layout. The ECO's
-  global route on the routed top does not converge: the routed wires of
-  the unchanged nets count against its resources (M2 11% below the
-  global-routing stage), its incremental route ran for over two hours in
-  run 29, and allowed to stop with congestion it left the detailed router
-  at 1,787 markers after 12 iterations. The top's ECO stage therefore runs
-  no round (78e0030).
-* Run 32's whole sign-off (78e0030, lock compared) is SIGNOFF OPEN with 26
-  checks passed. Setup misses by 100.5 ps at SS from
-  `u_search.capture_lowrel[96]` (an SDFHx1 into two wire buffers) to the
-  score registers (33 endpoints), output setup by 20.4 ps at `res_data[3]`;
-  hold misses by 8.4 ps at SS, 31.5 ps at TT and 47.7 ps at FF (170
-  endpoints at FF, mostly scan inputs); 1,141 pins are over the slew limit
-  and 6 hold buffers over their capacitance limit; clock-pin slew reaches
-  136.1 ps at TT against 60 (24 pins). `runs/signoff.csv` has no top row,
-  since no top run has passed.
-* The hold repair at global routing does almost nothing at the top (3
-  buffers for 2,612 endpoints in run 32, 58 in run 29) and takes 40 to 55
-  minutes on one thread. Allowing setup violations did not change that
-  (scratch on run 32's tree); the cause was not traced.
-* At global routing the setup repair reported +11.3 ps, but the same
-  session read -103.6 ps after the legalization and incremental route that
-  follow it (run 32). Not traced.
-* The clock padding after global routing does not reduce the spread of the
-  arrivals much (run 32: 474.1 to 621.9 ps before, 576.7 to 658.4 ps
-  after), and the top's clock skew is 99.5 ps at SS (own check, run 32).
-  The tree is built on the placement estimate, whose clock wires read a
-  third to a quarter of the global route's capacitance (run 29).
-* Flat timing reads -382.4 ps of setup at SS on paths through the lanes'
-  pins, where sign-off on the lanes' Liberty views reads -100.5 ps (run
-  32). The difference was not traced.
+* The top is finished without a routed ECO (run 34,
+  `runs/33_top_grt_repair.rst`). The ECO's global route on the routed top
+  does not converge (run 29: the routed wires of the unchanged nets count
+  against its resources), so the top's ECO stage runs no round; since
+  01c92a5 it swaps cells between threshold-voltage flavours of the same
+  size and pin shapes, which needs no routing (run 34: 98 cells faster
+  took setup from -64.4 to +2.8 ps on the flow's extraction; 168 cells
+  slower did not move hold at FF from -50.4 ps).
+* Run 34's whole sign-off (01c92a5, lock compared) is SIGNOFF OPEN.
+  Setup misses by 24.3 ps at SS on the scan input path `scan_in[2]` to
+  `u_lane0/scan_in[2]` (4 endpoints); hold by 6.2 ps at SS, 25.0 ps at TT
+  and 50.4 ps at FF (448 endpoints at FF, on the lanes' outputs into the
+  top's capture registers); 298 pins are over the slew limit and one hold
+  buffer over its capacitance limit; clock-pin slew reaches 86.6 ps at TT
+  against 60 (2 pins), and the clk port registers spread 62.8 ps at TT and
+  68.8 ps at FF against 58.8 (3 and 4 registers). `runs/signoff.csv` has
+  no top row, since no top run has passed.
+* The repair at global routing does not converge. Run 32 repaired once in
+  the routing session, where hold repair is slow (3 buffers for 2,612
+  endpoints in about 40 minutes; the cause was not traced) and setup read
+  +11.3 ps after repair and -103.6 ps once rerouted. Run 33 repaired in
+  passes in one fresh session, whose incremental routes ignored the other
+  nets (41,856 router markers; stopped). Run 34 ran each pass in its own
+  session with a full route after it: each route moved the clock arrivals
+  as much as the repair moved the data, and the last left setup -102.8 ps
+  and hold -77.5 ps at FF at global routing.
+* The top's clock skew is 157.9 ps at SS (own check, run 34; run 32: 99.5
+  ps), with the lanes' registers 36 to 101 ps before the top's mean. The
+  padding after the first global route aims at 619.5 ps, and the routes
+  after it moved the top's registers to a mean of 702.8 ps.
+* Flat timing reads -254.6 ps of setup at SS where sign-off on the lanes'
+  Liberty views reads -24.3 ps, and hold at FF -62.8 ps against -50.4 ps
+  (run 34; run 32: -382.4 against -100.5 ps). The difference was not
+  traced.
 * The correlation of requirement 8 fails at both levels: the estimates
   before routing give vias almost no resistance while the extraction counts
   the kit's (lane run 23: 50.6%, 66.2% and 81.6% of the worst endpoints
-  within 15 ps), and at the top M3 reads 1.181 and M6 0.786 of extraction
-  (run 32).
+  within 15 ps), and at the top M3 reads 1.164 and M6 0.765 of extraction
+  (run 34). A per-layer calibration of the top's C by run 32's ratios was
+  tried in run 33 and withdrawn: the ratios come from detailed-route
+  lengths and the estimates use global-route lengths.
 * The lane's clock skew (37.4 ps) is over the 30 ps allowance that the
   placement margin assumes; setup still met at sign-off.
 * In `doc/design_review.rst`, R10 (IR drop with pad-sized sources) and R12
-  (spine traffic) were judged on runs without the top's ECO. Run 32 passes
-  sign-off's IR check at 1.52% (VSS) against 1.6%. The IR pass rests on a
+  (spine traffic) were judged on runs without the top's ECO. Run 34 passes
+  sign-off's IR check at 1.52% (VSS; VDD 0.92%) against 1.6%. The IR pass rests on a
   strap lying near the line where sign-off draws each lane's current;
   placed midway, the same straps read 1.73% and 1.65% in the own solve
   (run 25's layout).
-* A clean `make signoff` of 78e0030 with 4 threads
+* `make signoff` has not been run at 01c92a5. A clean `make signoff` of
+  78e0030 with 4 threads
   (`runs/reports/32_make_signoff.txt`) rebuilt both levels from RTL to GDS
   with the same lane views and layout as run 23 and the same top DEF and
   SPEF (the date aside) as run 32. Its floorplan, scan, four-state and
