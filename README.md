@@ -53,7 +53,7 @@ The specification's targets and the measured results are listed below.
 | Top clock after global routing (SS) | | sinks 477.6 to 637.0 ps before padding, 588.9 to 647.9 ps after; setup -102.8 ps, hold -22.4 ps SS and -77.5 ps FF after four repair passes and a full route; detailed route setup -67.1 ps, hold -32.2 ps SS, 0 markers in 17.3 min | 34 (flow) |
 | Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 37.4 ps; top clk 157.9 ps SS, 137.5 ps FF, insertion 639.0 to 796.8 ps SS, pclk 52.0 ps SS, lanes up to 101.1 ps before the top's mean (both fail) | 23, 34 (`check_clock_tree.tcl`) |
 | Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.910, M3 1.164, M4 0.954, M6 0.765, M7 0.956; 34.9%, 39.6%, 82.3% (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm) | 23, 34 (`correlation.py`) |
-| Scan shift through every chain | every chain | lane 4 of 4 (9 of 9 checks), top 40 of 40 | 23, 32 (`check_scan_shift.py`) |
+| Scan shift through every chain | every chain | lane 4 of 4 (9 of 9 checks), top 40 of 40 | 23, 34 (`check_scan_shift.py`) |
 | No control output unknown after reset (Icarus) | every output | 13 of 13 at both levels | CI at 5229b44 |
 | Testbench, coverage, mutants | pass | lane: bench 9/9, lines and branches 100%, mutants 96.7%, control 100%; top: bench 14/14, lines 99.2%, branches 98.7%, mutants 96.7%, control 100% | 23, 25 (`signoff`) |
 
@@ -99,6 +99,15 @@ Open:
   session with a full route after it: each route moved the clock arrivals
   as much as the repair moved the data, and the last left setup -102.8 ps
   and hold -77.5 ps at FF at global routing.
+* The threshold-voltage swaps run only on extracted parasitics: on
+  global-route parasitics an undone pass did not restore the timing
+  (scratch on run 34's global route); the cause was not traced. The hold
+  swaps of run 34 (168 cells) left the worst hold path at FF unchanged.
+* What the cut clock leaves and pclk's port buffer did to the skew was not
+  separated from what the global routes after the padding did.
+* `flow/stages/6_grt.tcl`'s comments name run 34 for the slow hold repair
+  with every route in the session; that was run 34's first attempt at the
+  stage, recorded in `runs/33_top_grt_repair.rst`.
 * The top's clock skew is 157.9 ps at SS (own check, run 34; run 32: 99.5
   ps), with the lanes' registers 36 to 101 ps before the top's mean. The
   padding after the first global route aims at 619.5 ps, and the routes
@@ -173,7 +182,7 @@ netlist, SPEF and SDC. A stage reruns only when the content of its inputs
 changes. `make signoff` runs both levels to GDS, the project's own checks
 (floorplan, scan shift, four-state reset, clock tree, correlation, flat
 timing and each check's failing case) and `signoff run` on both levels.
-Its steps were run one by one for runs 13 to 17, 23 to 25 and 32; `make
+Its steps were run one by one for runs 13 to 17, 23 to 25, 32 and 34; `make
 signoff` ran end to end in a clean clone of d90629d, whose top layout
 stopped in its ECO, and again at 78e0030 (see below).
 The test command is
@@ -185,7 +194,8 @@ levels, the lane's flow through placement with its floorplan and scan
 checks, the checks' own failing cases, the top's synthesis and
 `signoff run --early` at both levels. It passed 12 of 12 steps in a clean
 clone with an empty HOME at 8dd7550, af4ddb7, ff4fcf5, 302ce55, 9f69ecf,
-85a3812, 1a991d0, 5538939, 5229b44, 0b016f4, 37e0dd7, 28db357, ebb6899 and 053c4db. The layout stages
+85a3812, 1a991d0, 5538939, 5229b44, 0b016f4, 37e0dd7, 28db357, ebb6899,
+053c4db and 01c92a5. The layout stages
 after placement, the clock-tree, correlation and flat-timing checks and
 their failing cases are not in CI, since they need the routed levels; they
 run under `make signoff`. The script checks for Icarus Verilog and for
