@@ -176,8 +176,12 @@ capture registers.
 
 The setup difference between the ECO stage (+2.8 ps on the detailed
 route's extraction) and the finish (-24.3 ps on the scan input path
-``scan_in[2]`` to ``u_lane0/scan_in[2]``, after fill and a new
-extraction) was not traced.
+``scan_in[2]`` to ``u_lane0/scan_in[2]``, equal to sign-off's) lies on a
+port path. Read after the run, ``7_eco.tcl`` reads the SDC before the
+SPEF and ``8_finish.tcl`` after it; the port budgets count from the mean
+clock arrival at the time the SDC is read, so the ECO stage's port paths
+are timed against an unannotated clock. This was read, not tested by a
+run.
 
 The whole sign-off, ``signoff run signoff/cerise_rpo.toml -j 10`` from the
 main checkout at 01c92a5 with the lock compared, gave SIGNOFF OPEN with 26

@@ -108,6 +108,12 @@ Open:
 * `flow/stages/6_grt.tcl`'s comments name run 34 for the slow hold repair
   with every route in the session; that was run 34's first attempt at the
   stage, recorded in `runs/33_top_grt_repair.rst`.
+* The ECO stage reads the SDC before the SPEF, while the finish stage and
+  sign-off read it after, so the ECO stage's port budgets count from the
+  clock arrivals of an unannotated design: run 34's ECO stage read +2.8 ps
+  of setup where the finish and sign-off read -24.3 ps on the input path
+  `scan_in[2]` to `u_lane0/scan_in[2]`. Found by reading the two stages
+  after run 34, not yet changed (the lane's ECO rounds read the same way).
 * The top's clock skew is 157.9 ps at SS (own check, run 34; run 32: 99.5
   ps), with the lanes' registers 36 to 101 ps before the top's mean. The
   padding after the first global route aims at 619.5 ps, and the routes
