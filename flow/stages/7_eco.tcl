@@ -296,32 +296,29 @@ proc vt_swap_pass {delay target_ps order guard_delay guard_floor_ps} {
 
 set vt_swaps 0
 if {[info exists eco_vt_swap] && $eco_vt_swap} {
-  for {set pass 1} {$pass <= 10} {incr pass} {
-    set setup_now [sta::worst_slack -max -corner slow]
-    set hold_now  [sta::worst_slack -min -corner fast]
-    if {$setup_now >= $setup_target_ps} {
-      break
-    }
-    lassign [vt_swap_pass max $setup_target_ps {SL L} min [expr {min($hold_now, $hold_target_ps)}]] swapped undone
-    puts [format "vt swap pass %d (setup): %d cells faster%s, setup WNS %.1f ps, hold WNS %.1f ps (FF)" $pass $swapped \
-      [expr {$undone ? ", undone for hold" : ""}] [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
-    incr vt_swaps $swapped
-    if {$swapped == 0} {
-      break
-    }
-  }
-  for {set pass 1} {$pass <= 10} {incr pass} {
-    set setup_now [sta::worst_slack -max -corner slow]
-    set hold_now  [sta::worst_slack -min -corner fast]
-    if {$hold_now >= $hold_target_ps} {
-      break
-    }
-    lassign [vt_swap_pass min $hold_target_ps {L R} max [expr {min($setup_now, $setup_target_ps)}]] swapped undone
-    puts [format "vt swap pass %d (hold): %d cells slower%s, setup WNS %.1f ps, hold WNS %.1f ps (FF)" $pass $swapped \
-      [expr {$undone ? ", undone for setup" : ""}] [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
-    incr vt_swaps $swapped
-    if {$swapped == 0} {
-      break
+  # Setup first, then hold. Each guards the other check at the lower of its
+  # present slack and its target.
+  foreach {check delay order guard_delay change other} {
+    setup max {SL L} min faster hold
+    hold  min {L R}  max slower setup
+  } {
+    for {set pass 1} {$pass <= 10} {incr pass} {
+      set slack(setup) [sta::worst_slack -max -corner slow]
+      set slack(hold)  [sta::worst_slack -min -corner fast]
+      set target(setup) $setup_target_ps
+      set target(hold)  $hold_target_ps
+      if {$slack($check) >= $target($check)} {
+        break
+      }
+      lassign [vt_swap_pass $delay $target($check) $order $guard_delay \
+        [expr {min($slack($other), $target($other))}]] swapped undone
+      puts [format "vt swap pass %d (%s): %d cells %s%s, setup WNS %.1f ps, hold WNS %.1f ps (FF)" $pass $check \
+        $swapped $change [expr {$undone ? ", undone for $other" : ""}] [sta::worst_slack -max -corner slow] \
+        [sta::worst_slack -min -corner fast]]
+      incr vt_swaps $swapped
+      if {$swapped == 0} {
+        break
+      }
     }
   }
   write_checkpoint 7_eco
