@@ -550,3 +550,4 @@ A seventeenth, at 053c4db (the replay select copies and run 32's records),
 passed all 12 steps in about 13 minutes.
 An eighteenth, at 01c92a5 (the repair passes at global routing and the
 threshold-voltage swaps), passed all 12 steps.
+A nineteenth, at 64f2233 (the swap loops made one), passed all 12 steps.

@@ -25,7 +25,8 @@ DRC, LVS, IR drop, equivalence, gate-level simulation, bench, coverage
 and mutants pass on it.
 RTL freeze is declared at 0610f43. Each figure names the run that made it,
 and `runs/README.rst` gives each run's commit. The figures of this README
-come from the commit 01c92a5 and earlier.
+come from the commit 01c92a5 and earlier; 64f2233 rebuilds run 34's
+ECO-stage checkpoints byte for byte at both levels.
 
 ## Targets and results
 
@@ -114,6 +115,12 @@ Open:
   of setup where the finish and sign-off read -24.3 ps on the input path
   `scan_in[2]` to `u_lane0/scan_in[2]`. Found by reading the two stages
   after run 34, not yet changed (the lane's ECO rounds read the same way).
+* Left as they are, since each change would rebuild both levels:
+  `flow/stages/5_cts.tcl` creates and connects a clock buffer in four
+  places (core root, SRAM buffers, port buffer, leaf pieces) without a
+  shared procedure; the top's `grt_hold_repair` setting is no longer read
+  on its path through the repair passes; `repair_electrical` reads the
+  whole SDC again to restore one case analysis.
 * The top's clock skew is 157.9 ps at SS (own check, run 34; run 32: 99.5
   ps), with the lanes' registers 36 to 101 ps before the top's mean. The
   padding after the first global route aims at 619.5 ps, and the routes
@@ -201,7 +208,7 @@ checks, the checks' own failing cases, the top's synthesis and
 `signoff run --early` at both levels. It passed 12 of 12 steps in a clean
 clone with an empty HOME at 8dd7550, af4ddb7, ff4fcf5, 302ce55, 9f69ecf,
 85a3812, 1a991d0, 5538939, 5229b44, 0b016f4, 37e0dd7, 28db357, ebb6899,
-053c4db and 01c92a5. The layout stages
+053c4db, 01c92a5 and 64f2233. The layout stages
 after placement, the clock-tree, correlation and flat-timing checks and
 their failing cases are not in CI, since they need the routed levels; they
 run under `make signoff`. The script checks for Icarus Verilog and for
