@@ -479,6 +479,26 @@ commit, which holds the same sources.
      - 
      - 0
      - 
+   * - 35
+     - 8638364 (tree)
+     - cerise_rpo
+     - ECO stage (three routed rounds on run 34's route, 32 threshold-voltage swaps)
+     - +6.1
+     - 0.0
+     - SS +21.7, FF +5.0
+     - 
+     - 0
+     - 
+   * - 35
+     - 8638364
+     - cerise_rpo
+     - ``signoff`` (lock compared)
+     - +6.1
+     - 0
+     - SS +20.8, TT +12.1, FF +5.0
+     - 
+     - 0
+     - 18,832 placed
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
@@ -526,6 +546,9 @@ Records:
 * ``33_top_grt_repair.rst``: runs 33 and 34, the repair at global routing
   in passes, the pclk port buffer, cut clock leaves, threshold-voltage
   swaps in the ECO stage, and run 34's whole sign-off (SIGNOFF OPEN).
+* ``35_top_eco.rst``: run 35, the top's routed ECO rounds on run 34's
+  route (clock slew mending, lane clock pads, slow-net cuts) and its whole
+  sign-off.
 
 A fourth clean CI run, at 8dd7550, passed all 12 steps in about 12 minutes,
 with coverage added to the function steps, a fifth, at af4ddb7, passed
@@ -551,3 +574,5 @@ passed all 12 steps in about 13 minutes.
 An eighteenth, at 01c92a5 (the repair passes at global routing and the
 threshold-voltage swaps), passed all 12 steps.
 A nineteenth, at 64f2233 (the swap loops made one), passed all 12 steps.
+A twentieth, at 8638364 (the top's routed ECO rounds), passed all 12 steps
+in about 11 minutes.

@@ -9,24 +9,25 @@ valid/ready port. It is built on ASAP7 at 850 MHz with the team's own Yosys
 and OpenROAD Tcl flow, as eight hardened lanes (`rpo_lane`) and a top level
 (`cerise_rpo`) with 16 SRAMs.
 
-<img src="runs/img/cerise_rpo_final_run34.png" width="560" alt="cerise_rpo finished in run 34: eight lanes in two rows around the spine, M7 over them">
+<img src="runs/img/cerise_rpo_final_run35.png" width="560" alt="cerise_rpo finished in run 35: eight lanes in two rows around the spine, M7 over them">
 
 The design is **not signed off**. The lane (`rpo_lane`) is: its sign-off
-run 23 gave SIGNOFF PASS with 27 checks passed, and rebuilds at 28db357,
-ebb6899 and 78e0030 gave the same DEF, LEF, Liberty views and SPEF. The top
-(`cerise_rpo`) has a finished layout from run 34 (built from synthesis at
-01c92a5, repaired at global routing in passes, finished on its detailed
-route with threshold-voltage swaps and no routed ECO), whose whole
-sign-off gave SIGNOFF OPEN with 26 checks passed, the lock compared,
-and slack, clocks, electrical and record open: setup -24.3 ps at SS on one scan input path,
-hold -50.4 ps at FF (448 endpoints), 298 pins over the slew limit
-(run 32: setup -100.5 ps, hold -47.7 ps at FF, 1,141 pins).
-DRC, LVS, IR drop, equivalence, gate-level simulation, bench, coverage
-and mutants pass on it.
+run 23 gave SIGNOFF PASS with 27 checks passed, rebuilds at 28db357,
+ebb6899 and 78e0030 gave the same DEF, LEF, Liberty views and SPEF, and
+its ECO stage at 8638364 rebuilt the same `7_eco.odb` byte for byte. The top (`cerise_rpo`) has a finished layout from run 35: run 34's
+design up to its detailed route (built from synthesis at 01c92a5), then
+the ECO stage of 8638364 in three routed rounds that mend the clock nets,
+delay the lanes' clock pins, cut slow nets and repair slew, setup and
+hold. Its whole sign-off gave SIGNOFF OPEN with 27 checks passed,
+the lock compared: slack now passes in both modes at every corner (setup
++6.1 ps at SS, hold +5.0 ps at FF; run 34: -24.3 and -50.4 ps), and
+electrical (19 pins over the slew limit at SS, 49 at FF), clocks (clk port
+skew 80.0 to 89.2 ps against 58.8 on 4 registers) and record stay open.
+DRC, LVS, routing, IR drop, equivalence, gate-level simulation, bench,
+coverage and mutants pass on it.
 RTL freeze is declared at 0610f43. Each figure names the run that made it,
 and `runs/README.rst` gives each run's commit. The figures of this README
-come from the commit 01c92a5 and earlier; 64f2233 rebuilds run 34's
-ECO-stage checkpoints byte for byte at both levels.
+come from the commit 8638364 and earlier.
 
 ## Targets and results
 
@@ -36,27 +37,28 @@ The specification's targets and the measured results are listed below.
 |---|---|---|---|
 | Core clock, lane setup at SS with 5% OCV, extracted | 850 MHz (1,176 ps) | lane +7.1 ps (func), +6,620.6 ps (shift) | 23 (`signoff`) |
 | Lane hold, extracted, both modes | no violation | +43.8 ps SS, +26.3 ps TT, +6.3 ps FF | 23 (`signoff`) |
-| Top setup and hold, both modes, SS and FF, extracted | no violation | finished without a routed ECO, 266 threshold-voltage swaps: setup -24.3 ps at SS (func, `scan_in[2]` to `u_lane0/scan_in[2]`, 4 endpoints), hold -6.2 ps SS, -25.0 ps TT, -50.4 ps FF (both modes, 448 endpoints at FF); run 32: setup -100.5 ps, hold -47.7 ps FF | 34, 32 (`signoff`) |
-| Flat timing across the hierarchy | no violation | func: setup -254.6 ps SS, hold -55.3 ps SS, -62.8 ps FF; shift: hold -14.8 ps SS, -25.6 ps FF (run 32: func setup -382.4 ps, shift passed) | 34 (`scripts/flat_timing.py`) |
-| Window interval | at most 4,150 cycles | 4,145 | 34 (`signoff` bench) |
-| Turnaround, last sample to next pass | at most 54 cycles | 50 | 34 (`signoff` bench) |
+| Top setup and hold, both modes, SS and FF, extracted | no violation | setup +6.1 ps SS, +103.3 ps TT, +152.4 ps FF (func; shift +745.0 ps SS); hold +20.8 ps SS, +12.1 ps TT, +5.0 ps FF (both modes); run 34: setup -24.3 ps, hold -50.4 ps FF | 35 (`signoff`) |
+| Flat timing across the hierarchy | no violation | func: setup -118.4 ps SS (fails), hold +18.4 ps SS, +2.4 ps FF; shift: hold +30.2 ps SS, +7.2 ps FF (run 34: func setup -254.6 ps, hold -62.8 ps FF) | 35 (`scripts/flat_timing.py`) |
+| Window interval | at most 4,150 cycles | 4,145 | 35 (`signoff` bench) |
+| Turnaround, last sample to next pass | at most 54 cycles | 50 | 35 (`signoff` bench) |
 | Add-compare-select | one cycle | one cycle (`rtl/rpo_acs.sv`) | by construction |
 | Lane size | about 25,000 cells | 24,927 logic cells (26,557 with buffers) at synthesis, 31,398 placed with tree, hold buffers and fill | 23 |
 | Top's own size | about 16,000 cells | 11,742 logic cells at synthesis, 12,882 placed, 16,512 routed with the tree and hold buffers | 24, 25 |
-| Whole design | about 216,000 placed cells | 211,150 cells over both levels (sign-off's count) | 25 (`signoff`) |
+| Whole design | about 216,000 placed cells | 211,007 cells over both levels (sign-off's count; 18,832 placed at the top) | 35 (`signoff`) |
 | Equalizer taps | 8 to 12 | 12 | 01 |
-| SLVT share | at most 32% | lane 0.4%, top 1.6%, routed | 23, 34 (own clock-tree check) |
+| SLVT share | at most 32% | lane 0.4%, top 1.3%, routed | 23, 35 (own clock-tree check) |
 | Lane starting utilization | 52% | 52.9% after the scan swap | 13 |
 | Spine and channels | at most 12 um | 11.88 um spine, 11.95 um channels | 16 (`make check-floorplan`) |
-| Static IR drop | 0.4% lane, 1.6% top | lane 0.331% (2.31 mV); top 1.52% (10.6 mV, VSS), VDD 0.92% | 23, 34 (`signoff`) |
-| Router and sign-off DRC | none | lane 0 and 0; top 0 and 0 | 23, 34 |
-| Power (workload) | reported | lane 22.19 mW; top with its eight lanes 179.37 mW | 23, 34 (`signoff`) |
+| Static IR drop | 0.4% lane, 1.6% top | lane 0.331% (2.31 mV); top 1.52% (10.6 mV, VSS), VDD 0.93% | 23, 35 (`signoff`) |
+| Router and sign-off DRC | none | lane 0 and 0; top 0 and 0 | 23, 35 |
+| Power (workload) | reported | lane 22.19 mW; top with its eight lanes 179.39 mW | 23, 35 (`signoff`) |
 | Top clock after global routing (SS) | | sinks 477.6 to 637.0 ps before padding, 588.9 to 647.9 ps after; setup -102.8 ps, hold -22.4 ps SS and -77.5 ps FF after four repair passes and a full route; detailed route setup -67.1 ps, hold -32.2 ps SS, 0 markers in 17.3 min | 34 (flow) |
-| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 37.4 ps; top clk 157.9 ps SS, 137.5 ps FF, insertion 639.0 to 796.8 ps SS, pclk 52.0 ps SS, lanes up to 101.1 ps before the top's mean (both fail) | 23, 34 (`check_clock_tree.tcl`) |
-| Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.910, M3 1.164, M4 0.954, M6 0.765, M7 0.956; 34.9%, 39.6%, 82.3% (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm) | 23, 34 (`correlation.py`) |
-| Scan shift through every chain | every chain | lane 4 of 4 (9 of 9 checks), top 40 of 40 | 23, 34 (`check_scan_shift.py`) |
+| Top ECO stage (flow's extraction) | | three routed rounds on run 34's route: 13 clock buffers, 20 slow-net cuts, lane pads, 159 hold buffers, 604 nets routed again, 32 threshold-voltage swaps; setup -67.8 to +6.1 ps SS, hold -50.4 to +5.0 ps FF, 367 to 56 pins over slew or capacitance, 0 router markers | 35 (flow) |
+| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 37.4 ps; top clk 155.4 ps SS, 146.2 ps FF, insertion 590.0 to 745.4 ps SS, pclk 98.5 ps SS (both fail); the lanes within -17.6 to +20.4 ps of the top's mean (pass; run 34: up to -101.1 ps) | 23, 35 (`check_clock_tree.tcl`) |
+| Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.904, M3 1.157, M4 0.950, M6 0.768, M7 0.964; 49.4%, 55.5%, 69.0% against the extraction after the ECO rounds (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm) | 23, 35 (`correlation.py`) |
+| Scan shift through every chain | every chain | lane 4 of 4 (9 of 9 checks), top 40 of 40 | 23, 35 (`check_scan_shift.py`) |
 | No control output unknown after reset (Icarus) | every output | 13 of 13 at both levels | CI at 5229b44 |
-| Testbench, coverage, mutants | pass | lane: bench 9/9, lines and branches 100%, mutants 96.7%, control 100%; top: bench 14/14, lines 99.2%, branches 98.7%, mutants 96.7%, control 100% | 23, 25 (`signoff`) |
+| Testbench, coverage, mutants | pass | lane: bench 9/9, lines and branches 100%, mutants 96.7%, control 100%; top: bench 14/14, lines 99.2%, branches 98.7%, mutants 93.3% (28 of 30), control 100% | 23, 35 (`signoff`) |
 
 Die and core outlines measured on the layouts: lane die 98.496 x 99.360 um,
 core 97.632 x 98.280 um; top die 441.936 x 222.480 um, core 441.072 x
@@ -74,23 +76,35 @@ holds the same resistance as sign-off's (`runs/23_via_resistance.rst`).
 
 Open:
 
-* The top is finished without a routed ECO (run 34,
-  `runs/33_top_grt_repair.rst`). The ECO's global route on the routed top
-  does not converge (run 29: the routed wires of the unchanged nets count
-  against its resources), so the top's ECO stage runs no round; since
-  01c92a5 it swaps cells between threshold-voltage flavours of the same
-  size and pin shapes, which needs no routing (run 34: 98 cells faster
-  took setup from -64.4 to +2.8 ps on the flow's extraction; 168 cells
-  slower did not move hold at FF from -50.4 ps).
-* Run 34's whole sign-off (01c92a5, lock compared) is SIGNOFF OPEN.
-  Setup misses by 24.3 ps at SS on the scan input path `scan_in[2]` to
-  `u_lane0/scan_in[2]` (4 endpoints); hold by 6.2 ps at SS, 25.0 ps at TT
-  and 50.4 ps at FF (448 endpoints at FF, on the lanes' outputs into the
-  top's capture registers); 298 pins are over the slew limit and one hold
-  buffer over its capacitance limit; clock-pin slew reaches 86.6 ps at TT
-  against 60 (2 pins), and the clk port registers spread 62.8 ps at TT and
-  68.8 ps at FF against 58.8 (3 and 4 registers). `runs/signoff.csv` has
-  no top row, since no top run has passed.
+* Run 35's whole sign-off (8638364, lock compared) is SIGNOFF OPEN.
+  Slew: 19 pins over the 0.32 ns limit at SS (worst 0.426 ns,
+  `_15788_/A`), 15 at TT and 49 at FF; run 34 had 298 at SS, 230 of them
+  scan-enable pins. Clocks: four clk port registers, the worst
+  `u_search.capture_sqerr[18]` at the end of scan chain 33, arrive 80.0 ps
+  (SS), 85.9 ps (TT) and 89.2 ps (FF) after the port registers' mean,
+  against 58.8 ps; run 34 read 62.8 and 68.8 ps. The capture gate's tree
+  is the latest branch of clk, and the ECO's clock mending made most port
+  registers earlier but not those. Clock-pin slew now passes (46.3 ps at
+  TT; run 34: 86.6 ps). `runs/signoff.csv` has no top row, since no top
+  run has passed.
+* The top's ECO rounds (`runs/35_top_eco.rst`) were run once, on run 34's
+  route, in a scratch copy of the checkout with the same files; their
+  checkpoint was taken into the main build with its stamp computed from
+  those files, and `make` has not rebuilt them there. By the stage's own
+  count 56 pins stood over slew or capacitance after its last round; the
+  slow-net cut skips a net whose every sink is slow, which leaves such
+  nets to `repair_design`. Routing the nets of the router's last markers
+  again made the markers more, not fewer, in both rounds where it ran
+  (3 to 6 to 9, 7 to 11); the third round's detailed route ended on 0.
+  The stage's option that frees cells near changed ones is not used by
+  the top: with 3 um it freed 7,271 cells and its global route did not
+  finish in 27 minutes.
+* The lane's GDS in the build had been written again by an earlier
+  rebuild; equal to run 23's judged GDS but for 928 bytes of header dates,
+  it made sign-off's `levels` check fail and left the lanes' power out of
+  the top's. It was put back to the judged file before run 35's sign-off.
+  The top's finish stage does not list the lane's GDS among its stamp's
+  inputs, so a changed lane GDS would not rebuild the top's.
 * The repair at global routing does not converge. Run 32 repaired once in
   the routing session, where hold repair is slow (3 buffers for 2,612
   endpoints in about 40 minutes; the cause was not traced) and setup read
@@ -109,42 +123,43 @@ Open:
 * `flow/stages/6_grt.tcl`'s comments name run 34 for the slow hold repair
   with every route in the session; that was run 34's first attempt at the
   stage, recorded in `runs/33_top_grt_repair.rst`.
-* The ECO stage reads the SDC before the SPEF, while the finish stage and
-  sign-off read it after, so the ECO stage's port budgets count from the
-  clock arrivals of an unannotated design: run 34's ECO stage read +2.8 ps
-  of setup where the finish and sign-off read -24.3 ps on the input path
-  `scan_in[2]` to `u_lane0/scan_in[2]`. Found by reading the two stages
-  after run 34, not yet changed (the lane's ECO rounds read the same way).
+* The ECO stage reads the SDC again after the SPEF only where the level
+  sets `eco_sdc_after_spef` (the top, from 8638364). The lane's ECO rounds
+  still time its port budgets from the clock arrivals of an unannotated
+  design; they were left so that the lane's layout and sign-off stand.
 * Left as they are, since each change would rebuild both levels:
   `flow/stages/5_cts.tcl` creates and connects a clock buffer in four
   places (core root, SRAM buffers, port buffer, leaf pieces) without a
   shared procedure; the top's `grt_hold_repair` setting is no longer read
   on its path through the repair passes; `repair_electrical` reads the
   whole SDC again to restore one case analysis.
-* The top's clock skew is 157.9 ps at SS (own check, run 34; run 32: 99.5
-  ps), with the lanes' registers 36 to 101 ps before the top's mean. The
-  padding after the first global route aims at 619.5 ps, and the routes
-  after it moved the top's registers to a mean of 702.8 ps.
-* Flat timing reads -254.6 ps of setup at SS where sign-off on the lanes'
-  Liberty views reads -24.3 ps, and hold at FF -62.8 ps against -50.4 ps
-  (run 34; run 32: -382.4 against -100.5 ps). The difference was not
-  traced.
+* The top's clock skew is 155.4 ps at SS (own check, run 35; run 34:
+  157.9 ps) and pclk's 98.5 ps (run 34: 52.0 ps, before the ECO's three
+  repeaters on pclk's root net). The tree builder's estimate on M7 missed
+  much of the tree nets' resistance: on run 34's extraction the capture
+  gate's level-1 net reached its leaf buffers with up to 264 ps of slew.
+  The registers' arrivals hardly moved between the global route and the
+  extraction (-6.4 ps on average), so the spread already stands at the
+  global-routing stage.
+* Flat timing reads -118.4 ps of setup at SS where sign-off on the lanes'
+  Liberty views reads +6.1 ps (run 35; run 34: -254.6 against -24.3 ps);
+  flat hold now passes. The difference was not traced.
 * The correlation of requirement 8 fails at both levels: the estimates
   before routing give vias almost no resistance while the extraction counts
   the kit's (lane run 23: 50.6%, 66.2% and 81.6% of the worst endpoints
-  within 15 ps), and at the top M3 reads 1.164 and M6 0.765 of extraction
-  (run 34). A per-layer calibration of the top's C by run 32's ratios was
+  within 15 ps), and at the top M3 reads 1.157 and M6 0.768 of extraction
+  (run 35). A per-layer calibration of the top's C by run 32's ratios was
   tried in run 33 and withdrawn: the ratios come from detailed-route
   lengths and the estimates use global-route lengths.
 * The lane's clock skew (37.4 ps) is over the 30 ps allowance that the
   placement margin assumes; setup still met at sign-off.
 * In `doc/design_review.rst`, R10 (IR drop with pad-sized sources) and R12
-  (spine traffic) were judged on runs without the top's ECO. Run 34 passes
-  sign-off's IR check at 1.52% (VSS; VDD 0.92%) against 1.6%. The IR pass rests on a
+  (spine traffic) were judged on runs without the top's routed ECO. Run 35
+  passes sign-off's IR check at 1.52% (VSS; VDD 0.93%) against 1.6%. The IR pass rests on a
   strap lying near the line where sign-off draws each lane's current;
   placed midway, the same straps read 1.73% and 1.65% in the own solve
   (run 25's layout).
-* `make signoff` has not been run at 01c92a5. A clean `make signoff` of
+* `make signoff` has not been run at 01c92a5 or later. A clean `make signoff` of
   78e0030 with 4 threads
   (`runs/reports/32_make_signoff.txt`) rebuilt both levels from RTL to GDS
   with the same lane views and layout as run 23 and the same top DEF and
