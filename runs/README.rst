@@ -576,3 +576,4 @@ threshold-voltage swaps), passed all 12 steps.
 A nineteenth, at 64f2233 (the swap loops made one), passed all 12 steps.
 A twentieth, at 8638364 (the top's routed ECO rounds), passed all 12 steps
 in about 11 minutes.
+A twenty-first, at 3c17376 (run 35's records), passed all 12 steps.

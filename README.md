@@ -210,7 +210,7 @@ netlist, SPEF and SDC. A stage reruns only when the content of its inputs
 changes. `make signoff` runs both levels to GDS, the project's own checks
 (floorplan, scan shift, four-state reset, clock tree, correlation, flat
 timing and each check's failing case) and `signoff run` on both levels.
-Its steps were run one by one for runs 13 to 17, 23 to 25, 32 and 34; `make
+Its steps were run one by one for runs 13 to 17, 23 to 25, 32, 34 and 35; `make
 signoff` ran end to end in a clean clone of d90629d, whose top layout
 stopped in its ECO, and again at 78e0030 (see below).
 The test command is
@@ -223,7 +223,7 @@ checks, the checks' own failing cases, the top's synthesis and
 `signoff run --early` at both levels. It passed 12 of 12 steps in a clean
 clone with an empty HOME at 8dd7550, af4ddb7, ff4fcf5, 302ce55, 9f69ecf,
 85a3812, 1a991d0, 5538939, 5229b44, 0b016f4, 37e0dd7, 28db357, ebb6899,
-053c4db, 01c92a5 and 64f2233. The layout stages
+053c4db, 01c92a5, 64f2233, 8638364 and 3c17376. The layout stages
 after placement, the clock-tree, correlation and flat-timing checks and
 their failing cases are not in CI, since they need the routed levels; they
 run under `make signoff`. The script checks for Icarus Verilog and for
