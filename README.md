@@ -83,8 +83,10 @@ Open:
   `u_search.capture_sqerr[18]` at the end of scan chain 33, arrive 80.0 ps
   (SS), 85.9 ps (TT) and 89.2 ps (FF) after the port registers' mean,
   against 58.8 ps; run 34 read 62.8 and 68.8 ps. The capture gate's tree
-  is the latest branch of clk, and the ECO's clock mending made most port
-  registers earlier but not those. Clock-pin slew now passes (46.3 ps at
+  is the latest branch of clk: from run 34 to run 35 the port registers'
+  mean moved 47.0 ps earlier at TT (0.5189 to 0.4719 ns) and
+  `u_search.capture_sqerr[18]` only 24.1 ps (0.5818 to 0.5577 ns), both
+  as sign-off reports them. Clock-pin slew now passes (46.3 ps at
   TT; run 34: 86.6 ps). `runs/signoff.csv` has no top row, since no top
   run has passed.
 * The top's ECO rounds (`runs/35_top_eco.rst`) were run once, on run 34's
@@ -127,6 +129,20 @@ Open:
   sets `eco_sdc_after_spef` (the top, from 8638364). The lane's ECO rounds
   still time its port budgets from the clock arrivals of an unannotated
   design; they were left so that the lane's layout and sign-off stand.
+* Left as they are in `flow/stages/7_eco.tcl`, since any edit there
+  makes the top's ECO stage (about two hours) run again before run 35's
+  layout could be shown unchanged: `repair_clock_slew` and
+  `split_slow_buffer_nets` each carry their own copy of the sink judging,
+  the side grouping and the centre finding, `clock_slew_violations`
+  repeats that judging once more, and the driver copies repeat the leaf
+  cut of `flow/stages/5_cts.tcl`; `clock_mended` also counts the slow-net
+  cuts; the copy path of `repair_clock_slew` has no guard against leaving
+  a driver with no loads (the slow-net cut has one; it did not happen in
+  run 35, whose `structure` check passed); and the comment on
+  `eco_marker_reroutes` does not say that the reroutes made the markers
+  more in run 35. The clock mending and the lane pads mend after the
+  detailed route what the tree stage leaves, whose wire estimate misses
+  the tree nets' resistance; the fix at that depth is not made.
 * Left as they are, since each change would rebuild both levels:
   `flow/stages/5_cts.tcl` creates and connects a clock buffer in four
   places (core root, SRAM buffers, port buffer, leaf pieces) without a
