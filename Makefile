@@ -19,7 +19,7 @@ endif
 export LEVEL THREADS
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth floorplan pdn place cts grt route eco finish abstract \
+.PHONY: all tech synth floorplan pdn place cts grt route eco tune finish abstract \
         handoff signoff check-floorplan taps FORCE
 
 # ============================================================================
@@ -114,7 +114,16 @@ taps:
 # Back end
 # ============================================================================
 
-STAGES := 2_floorplan 3_pdn 4_place 5_cts 6_grt 7_route 7_eco
+STAGES := 2_floorplan 3_pdn 4_place 5_cts 6_grt 7_route 7_eco 7_tune
+
+# The top finishes from its tuning stage, the lane from its ECO stage
+ifeq ($(LEVEL),cerise_rpo)
+  FINISH_FROM := 7_tune
+  BLOCK_GDS   := build/rpo_lane/6_final.gds
+else
+  FINISH_FROM := 7_eco
+  BLOCK_GDS   :=
+endif
 
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
@@ -123,6 +132,7 @@ cts:       $(BUILD)/5_cts.odb
 grt:       $(BUILD)/6_grt.odb
 route:     $(BUILD)/7_route.odb
 eco:       $(BUILD)/7_eco.odb
+tune:      $(BUILD)/7_tune.odb
 finish:    $(BUILD)/6_final.odb
 
 $(STAMPS)/3_pdn.hash:   $(BUILD)/2_floorplan.odb
@@ -131,7 +141,8 @@ $(STAMPS)/5_cts.hash:   $(BUILD)/4_place.odb
 $(STAMPS)/6_grt.hash:   $(BUILD)/5_cts.odb
 $(STAMPS)/7_route.hash: $(BUILD)/6_grt.odb
 $(STAMPS)/7_eco.hash:   $(BUILD)/7_route.odb $(wildcard flow/settings/$(LEVEL)_eco.tcl)
-$(STAMPS)/8_finish.hash: $(BUILD)/7_eco.odb
+$(STAMPS)/7_tune.hash:  $(BUILD)/7_eco.odb $(wildcard flow/settings/$(LEVEL)_tune.tcl)
+$(STAMPS)/8_finish.hash: $(BUILD)/$(FINISH_FROM).odb $(BLOCK_GDS)
 
 $(addprefix $(BUILD)/,$(addsuffix .odb,$(STAGES))): $(BUILD)/%.odb: $(STAMPS)/%.hash
 	@mkdir -p $(LOGS) $(BUILD)/reports
@@ -141,7 +152,7 @@ $(addprefix $(BUILD)/,$(addsuffix .odb,$(STAGES))): $(BUILD)/%.odb: $(STAMPS)/%.
 
 $(BUILD)/6_final.odb: $(STAMPS)/8_finish.hash
 	@mkdir -p $(LOGS) $(BUILD)/reports
-	openroad -exit -no_init -threads $(THREADS) flow/stages/8_finish.tcl \
+	FINISH_FROM=$(FINISH_FROM) openroad -exit -no_init -threads $(THREADS) flow/stages/8_finish.tcl \
 	  > $(LOGS)/8_finish.log 2>&1 || { tail -n 30 $(LOGS)/8_finish.log; exit 1; }
 
 # Views of a level for the level above and for hand-off, one corner a session

@@ -212,6 +212,20 @@ with 5 ps and hold with 15 ps, and routes the touched nets again. The hold
 margin covers the 10 ps by which sign-off's extraction read a routed SRAM
 enable's hold below the flow's at FF (run 11).
 
+The top then runs a tuning stage (``7_tune``) on the ECO stage's checkpoint
+and extraction; the lane finishes from its ECO stage. ``repair_design``
+times the nets that it buffers without parasitics, so its buffers on long
+or heavily loaded nets leave slew misses once routed, and registers at ports
+at the far end of a deep gated branch arrive later than the port budgets'
+mean allows. The stage's first round puts chains of BUFx4 repeaters on nets
+with sinks over 280 ps of slew, cuts slow sinks of heavily loaded nets into
+groups of 12 behind their own buffers, and hangs registers at ports that
+arrive over 40 ps after their clock's mean behind a chain of clock buffers
+from their clock gate's output. Later rounds repair slew, setup and hold on
+each extraction as the ECO stage's rounds do, and a marker round moves the
+stage's repeaters on nets named in the router's last markers to their sinks
+(``flow/settings/cerise_rpo_tune.tcl``, run 36).
+
 The clock tree is built from BUFx4 to BUFx16f in LVT with wires estimated on
 M5 in the lane and M7 at the top. The SRAMs' clock pins are taken off the
 clock net before the tree is built, since the tree builder would clock them
@@ -374,7 +388,11 @@ default) or ``cerise_rpo``, and OpenROAD runs with ``THREADS`` threads
    ``route``             ``build/<level>/7_route.odb``
    ``eco``               ``build/<level>/7_eco.odb``, slew, setup and hold repaired on
                          extracted parasitics
-   ``finish``            ``build/<level>/6_final.odb``, its SPEF and GDS
+   ``tune``              ``build/cerise_rpo/7_tune.odb``, the top's slow nets and
+                         late port registers mended, then repaired as in ``eco``
+   ``finish``            ``build/<level>/6_final.odb``, its SPEF and GDS (written
+                         without header dates, so that the same layout gives the
+                         same file)
    ``abstract``          the level's LEF and Liberty views, one corner a session
    ``handoff``           GDS, LEF, Liberty, netlist, SPEF and SDC in
                          ``build/handoff/<level>/``

@@ -25,7 +25,13 @@ if {[info exists ::env(CORNER)]} {
 }
 
 file delete -force $build_dir/6_final.odb $build_dir/6_final.def $build_dir/6_final.gds
-open_checkpoint 7_eco
+# The top finishes its tuning stage's checkpoint, the lane its ECO stage's
+# (FINISH_FROM, set by the Makefile)
+set finish_from 7_eco
+if {[info exists ::env(FINISH_FROM)]} {
+  set finish_from $::env(FINISH_FROM)
+}
+open_checkpoint $finish_from
 
 # ----------------------------------------------------------------------------
 # Filler cells
@@ -97,7 +103,10 @@ empty = sorted(cell.name for cell in layout.each_cell() if cell.bbox().empty() a
 if empty:
     sys.exit("gds: cells without layout: " + " ".join(empty))
 print(f"gds: top {top.name}, {top.child_instances()} instances, {layout.cells()} cells")
-layout.write(gds_file)
+# Without the dates in its header, the same layout gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 }
 set gds_files [glob $tech_kit/gds/*.gds]
 if {[info exists block_gds]} {
