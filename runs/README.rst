@@ -499,6 +499,46 @@ commit, which holds the same sources.
      - 
      - 0
      - 18,832 placed
+   * - 36
+     - 7bdc6c7 (tree)
+     - cerise_rpo
+     - tuning stage on run 35's ECO checkpoint (4 port-register chains, 35 slow nets, one repair round, one marker round)
+     - +14.7
+     - 0.0
+     - SS +17.3, FF +3.0
+     - 
+     - 0
+     - 
+   * - 36
+     - 7bdc6c7 (tree)
+     - rpo_lane
+     - ``signoff`` on the GDS without header dates (SIGNOFF PASS)
+     - +7.1
+     - 0
+     - FF +6.3
+     - 
+     - 0
+     - 
+   * - 36
+     - tree before 7bdc6c7
+     - cerise_rpo
+     - ``signoff``, the stage without its marker round (SIGNOFF FAIL: 4 router markers)
+     - +15.0
+     - 0
+     - FF +3.2
+     - 
+     - 4
+     - 
+   * - 36
+     - 7bdc6c7 (tree)
+     - cerise_rpo
+     - ``signoff --record`` (lock compared; SIGNOFF PASS, 29 checks)
+     - +14.7
+     - 0
+     - SS +17.6, TT +12.2, FF +3.0
+     - 
+     - 0
+     - 18,960 placed
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
@@ -549,6 +589,10 @@ Records:
 * ``35_top_eco.rst``: run 35, the top's routed ECO rounds on run 34's
   route (clock slew mending, lane clock pads, slow-net cuts) and its whole
   sign-off.
+* ``36_top_tune.rst``: run 36, the top's tuning stage (repeater chains on
+  slow nets, clock-buffer chains for late port registers, a marker round)
+  on run 35's ECO checkpoint, the GDS without header dates, and the first
+  SIGNOFF PASS of the top.
 
 A fourth clean CI run, at 8dd7550, passed all 12 steps in about 12 minutes,
 with coverage added to the function steps, a fifth, at af4ddb7, passed

@@ -9,25 +9,29 @@ valid/ready port. It is built on ASAP7 at 850 MHz with the team's own Yosys
 and OpenROAD Tcl flow, as eight hardened lanes (`rpo_lane`) and a top level
 (`cerise_rpo`) with 16 SRAMs.
 
-<img src="runs/img/cerise_rpo_final_run35.png" width="560" alt="cerise_rpo finished in run 35: eight lanes in two rows around the spine, M7 over them">
+<img src="runs/img/cerise_rpo_final_run36.png" width="560" alt="cerise_rpo finished in run 36: eight lanes in two rows around the spine, M7 over them">
 
-The design is **not signed off**. The lane (`rpo_lane`) is: its sign-off
-run 23 gave SIGNOFF PASS with 27 checks passed, rebuilds at 28db357,
-ebb6899 and 78e0030 gave the same DEF, LEF, Liberty views and SPEF, and
-its ECO stage at 8638364 rebuilt the same `7_eco.odb` byte for byte. The top (`cerise_rpo`) has a finished layout from run 35: run 34's
-design up to its detailed route (built from synthesis at 01c92a5), then
-the ECO stage of 8638364 in three routed rounds that mend the clock nets,
-delay the lanes' clock pins, cut slow nets and repair slew, setup and
-hold. Its whole sign-off gave SIGNOFF OPEN with 27 checks passed,
-the lock compared: slack now passes in both modes at every corner (setup
-+6.1 ps at SS, hold +5.0 ps at FF; run 34: -24.3 and -50.4 ps), and
-electrical (19 pins over the slew limit at SS, 49 at FF), clocks (clk port
-skew 80.0 to 89.2 ps against 58.8 on 4 registers) and record stay open.
-DRC, LVS, routing, IR drop, equivalence, gate-level simulation, bench,
-coverage and mutants pass on it.
+Both levels have SIGNOFF PASS from the machine's `signoff` command. The
+lane (`rpo_lane`): its sign-off run 23 gave SIGNOFF PASS, rebuilds at
+28db357, ebb6899 and 78e0030 gave the same DEF, LEF, Liberty views and
+SPEF, its ECO stage at 8638364 rebuilt the same `7_eco.odb` byte for byte,
+and its sign-off on the GDS written without header dates (run 36, working
+tree of 7bdc6c7) gave SIGNOFF PASS with 28 checks passed. The top
+(`cerise_rpo`) has a finished layout from run 36: run 35's design up to
+its ECO stage (run 34's route plus the ECO stage of 8638364), then the
+tuning stage of 7bdc6c7, which puts repeater chains on slow nets, hangs
+four late port registers behind clock-buffer chains from their gate,
+repairs on the extraction and moves two repeaters off the router's last
+markers. Its whole sign-off, the lock compared and run with `--record`,
+gave **SIGNOFF PASS cerise_rpo with 29 checks passed** (record not
+applicable: its figures were written by that run): setup +14.7 ps at SS,
+hold +3.0 ps at FF, no pin over slew or capacitance, clk port skew 46.6 ps
+at SS against 58.8, 0 router and DRC violations. The project's own
+clock-tree, correlation and flat-timing checks still fail (listed below),
+and `make signoff` has not run from a clean checkout since 78e0030.
 RTL freeze is declared at 0610f43. Each figure names the run that made it,
 and `runs/README.rst` gives each run's commit. The figures of this README
-come from the commit 8638364 and earlier.
+come from the commit 7bdc6c7 and earlier.
 
 ## Targets and results
 
@@ -37,28 +41,29 @@ The specification's targets and the measured results are listed below.
 |---|---|---|---|
 | Core clock, lane setup at SS with 5% OCV, extracted | 850 MHz (1,176 ps) | lane +7.1 ps (func), +6,620.6 ps (shift) | 23 (`signoff`) |
 | Lane hold, extracted, both modes | no violation | +43.8 ps SS, +26.3 ps TT, +6.3 ps FF | 23 (`signoff`) |
-| Top setup and hold, both modes, SS and FF, extracted | no violation | setup +6.1 ps SS, +103.3 ps TT, +152.4 ps FF (func; shift +745.0 ps SS); hold +20.8 ps SS, +12.1 ps TT, +5.0 ps FF (both modes); run 34: setup -24.3 ps, hold -50.4 ps FF | 35 (`signoff`) |
-| Flat timing across the hierarchy | no violation | func: setup -118.4 ps SS (fails), hold +18.4 ps SS, +2.4 ps FF; shift: hold +30.2 ps SS, +7.2 ps FF (run 34: func setup -254.6 ps, hold -62.8 ps FF) | 35 (`scripts/flat_timing.py`) |
-| Window interval | at most 4,150 cycles | 4,145 | 35 (`signoff` bench) |
-| Turnaround, last sample to next pass | at most 54 cycles | 50 | 35 (`signoff` bench) |
+| Top setup and hold, both modes, SS and FF, extracted | no violation | setup +14.7 ps SS, +105.1 ps TT, +154.3 ps FF (func; shift +744.6 ps SS); hold +17.6 ps SS, +12.2 ps TT, +3.0 ps FF (both modes); run 35: setup +6.1 ps, hold +5.0 ps FF | 36 (`signoff`) |
+| Flat timing across the hierarchy | no violation | func: setup -127.7 ps SS and hold -5.0 ps FF (both fail), hold +9.8 ps SS; shift: hold +30.2 ps SS, +7.1 ps FF (run 35: func setup -118.4 ps, hold +2.4 ps FF) | 36 (`scripts/flat_timing.py`) |
+| Window interval | at most 4,150 cycles | 4,145 | 36 (`signoff` bench) |
+| Turnaround, last sample to next pass | at most 54 cycles | 50 | 36 (`signoff` bench) |
 | Add-compare-select | one cycle | one cycle (`rtl/rpo_acs.sv`) | by construction |
 | Lane size | about 25,000 cells | 24,927 logic cells (26,557 with buffers) at synthesis, 31,398 placed with tree, hold buffers and fill | 23 |
 | Top's own size | about 16,000 cells | 11,742 logic cells at synthesis, 12,882 placed, 16,512 routed with the tree and hold buffers | 24, 25 |
-| Whole design | about 216,000 placed cells | 211,007 cells over both levels (sign-off's count; 18,832 placed at the top) | 35 (`signoff`) |
+| Whole design | about 216,000 placed cells | 211,007 cells over both levels (sign-off's count; 18,960 placed at the top) | 36 (`signoff`) |
 | Equalizer taps | 8 to 12 | 12 | 01 |
-| SLVT share | at most 32% | lane 0.4%, top 1.3%, routed | 23, 35 (own clock-tree check) |
+| SLVT share | at most 32% | lane 0.4%, top 1.3%, routed | 23, 36 (own clock-tree check) |
 | Lane starting utilization | 52% | 52.9% after the scan swap | 13 |
 | Spine and channels | at most 12 um | 11.88 um spine, 11.95 um channels | 16 (`make check-floorplan`) |
-| Static IR drop | 0.4% lane, 1.6% top | lane 0.331% (2.31 mV); top 1.52% (10.6 mV, VSS), VDD 0.93% | 23, 35 (`signoff`) |
-| Router and sign-off DRC | none | lane 0 and 0; top 0 and 0 | 23, 35 |
-| Power (workload) | reported | lane 22.19 mW; top with its eight lanes 179.39 mW | 23, 35 (`signoff`) |
+| Static IR drop | 0.4% lane, 1.6% top | lane 0.331% (2.31 mV); top 1.52% (10.6 mV, VSS), VDD 0.93% | 23, 36 (`signoff`) |
+| Router and sign-off DRC | none | lane 0 and 0; top 0 and 0 (run 36's first stage run without its marker round: 4 router markers) | 23, 36 |
+| Power (workload) | reported | lane 22.19 mW; top with its eight lanes 179.39 mW | 23, 36 (`signoff`) |
 | Top clock after global routing (SS) | | sinks 477.6 to 637.0 ps before padding, 588.9 to 647.9 ps after; setup -102.8 ps, hold -22.4 ps SS and -77.5 ps FF after four repair passes and a full route; detailed route setup -67.1 ps, hold -32.2 ps SS, 0 markers in 17.3 min | 34 (flow) |
 | Top ECO stage (flow's extraction) | | three routed rounds on run 34's route: 13 clock buffers, 20 slow-net cuts, lane pads, 159 hold buffers, 604 nets routed again, 32 threshold-voltage swaps; setup -67.8 to +6.1 ps SS, hold -50.4 to +5.0 ps FF, 367 to 56 pins over slew or capacitance, 0 router markers | 35 (flow) |
-| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 37.4 ps; top clk 155.4 ps SS, 146.2 ps FF, insertion 590.0 to 745.4 ps SS, pclk 98.5 ps SS (both fail); the lanes within -17.6 to +20.4 ps of the top's mean (pass; run 34: up to -101.1 ps) | 23, 35 (`check_clock_tree.tcl`) |
-| Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.904, M3 1.157, M4 0.950, M6 0.768, M7 0.964; 49.4%, 55.5%, 69.0% against the extraction after the ECO rounds (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm) | 23, 35 (`correlation.py`) |
+| Top tuning stage (flow's extraction) | | on run 35's ECO checkpoint: 4 chains of 7 BUFx4 for late port registers, 67 buffers on 35 slow nets, then 2 buffers, 4 swaps and 31 hold buffers, then 2 repeaters moved off the router's markers; setup +6.1 to +14.7 ps SS, hold +5.0 to +3.0 ps FF, 57 to 0 pins over slew or capacitance, 4 to 0 router markers, 51 minutes | 36 (flow) |
+| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 37.4 ps; top clk 166.5 ps SS, 155.7 ps FF, insertion 593.3 to 759.8 ps SS, pclk 98.8 ps SS (both fail); the lanes within -20.7 to +15.7 ps of the top's mean (pass) | 23, 36 (`check_clock_tree.tcl`) |
+| Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.904, M3 1.155, M4 0.946, M6 0.767, M7 0.976; 48.4%, 55.5%, 70.5% against the extraction after the ECO and tuning rounds (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm) | 23, 36 (`correlation.py`) |
 | Scan shift through every chain | every chain | lane 4 of 4 (9 of 9 checks), top 40 of 40 | 23, 35 (`check_scan_shift.py`) |
 | No control output unknown after reset (Icarus) | every output | 13 of 13 at both levels | CI at 5229b44 |
-| Testbench, coverage, mutants | pass | lane: bench 9/9, lines and branches 100%, mutants 96.7%, control 100%; top: bench 14/14, lines 99.2%, branches 98.7%, mutants 93.3% (28 of 30), control 100% | 23, 35 (`signoff`) |
+| Testbench, coverage, mutants | pass | lane: bench 9/9, lines and branches 100%, mutants 96.7%, control 100%; top: bench 14/14, lines 99.2%, branches 98.7%, mutants 93.3% (28 of 30), control 100% | 23, 36 (`signoff`) |
 
 Die and core outlines measured on the layouts: lane die 98.496 x 99.360 um,
 core 97.632 x 98.280 um; top die 441.936 x 222.480 um, core 441.072 x
@@ -69,44 +74,38 @@ and 16).
 
 Closed: the specification and interface documents, the design review table,
 the reference model, the RTL of both levels, both testbenches, coverage and
-mutants, the technology set-up, and the lane from RTL to a signed-off GDS
-with its LEF and Liberty views (run 23, SIGNOFF PASS). The flow's
-extraction now carries the kit's via resistances, and the lane's final SPEF
-holds the same resistance as sign-off's (`runs/23_via_resistance.rst`).
+mutants, the technology set-up, the lane from RTL to a signed-off GDS
+with its LEF and Liberty views (run 23, SIGNOFF PASS; again on the GDS
+without header dates in run 36), and the top's finished layout with SIGNOFF
+PASS (run 36, 29 checks). The flow's extraction carries the kit's via
+resistances, and the lane's final SPEF holds the same resistance as
+sign-off's (`runs/23_via_resistance.rst`). The finish writes its GDS
+without header dates, so a rebuilt layout gives the same file, and the
+top's finish stamp holds the lane's GDS.
 
 Open:
 
-* Run 35's whole sign-off (8638364, lock compared) is SIGNOFF OPEN.
-  Slew: 19 pins over the 0.32 ns limit at SS (worst 0.426 ns,
-  `_15788_/A`), 15 at TT and 49 at FF; run 34 had 298 at SS, 230 of them
-  scan-enable pins. Clocks: four clk port registers, the worst
-  `u_search.capture_sqerr[18]` at the end of scan chain 33, arrive 80.0 ps
-  (SS), 85.9 ps (TT) and 89.2 ps (FF) after the port registers' mean,
-  against 58.8 ps; run 34 read 62.8 and 68.8 ps. The capture gate's tree
-  is the latest branch of clk: from run 34 to run 35 the port registers'
-  mean moved 47.0 ps earlier at TT (0.5189 to 0.4719 ns) and
-  `u_search.capture_sqerr[18]` only 24.1 ps (0.5818 to 0.5577 ns), both
-  as sign-off reports them. Clock-pin slew now passes (46.3 ps at
-  TT; run 34: 86.6 ps). `runs/signoff.csv` has no top row, since no top
-  run has passed.
-* The top's ECO rounds (`runs/35_top_eco.rst`) were run once, on run 34's
-  route, in a scratch copy of the checkout with the same files; their
-  checkpoint was taken into the main build with its stamp computed from
-  those files, and `make` has not rebuilt them there. By the stage's own
-  count 56 pins stood over slew or capacitance after its last round; the
-  slow-net cut skips a net whose every sink is slow, which leaves such
-  nets to `repair_design`. Routing the nets of the router's last markers
-  again made the markers more, not fewer, in both rounds where it ran
-  (3 to 6 to 9, 7 to 11); the third round's detailed route ended on 0.
-  The stage's option that frees cells near changed ones is not used by
-  the top: with 3 um it freed 7,271 cells and its global route did not
-  finish in 27 minutes.
-* The lane's GDS in the build had been written again by an earlier
-  rebuild; equal to run 23's judged GDS but for 928 bytes of header dates,
-  it made sign-off's `levels` check fail and left the lanes' power out of
-  the top's. It was put back to the judged file before run 35's sign-off.
-  The top's finish stage does not list the lane's GDS among its stamp's
-  inputs, so a changed lane GDS would not rebuild the top's.
+* The flow of 7bdc6c7 (the ECO rounds and the tuning stage) has not been
+  rebuilt from RTL in one go (`make signoff`, last run at 78e0030, see
+  below). The top's ECO checkpoint that run 36 starts from is run 35's,
+  which was run in a scratch copy of the checkout with 8638364's files;
+  `make` then built the tuning stage, the finish, the views and the
+  hand-off in the main checkout, and reports them up to date at 7bdc6c7.
+* Run 36's sign-off wrote the top's figures to `runs/signoff.csv` (`--record`);
+  no later run has compared them, so `record` was not applicable in it.
+* Margins at sign-off are small: hold +3.0 ps at FF, slew 0.3142 ns at SS
+  against 0.32, clock-pin slew 52.9 ps at TT against 60. The tuning stage's
+  registers at ports (58, found from timing paths) are not sign-off's 163,
+  and its unrouted estimate of a chain read 66 to 76 ps early against the
+  extraction; its target of 30 ps before the mean was set from a dry
+  session on run 35, and the port skew's margin (46.6 ps of 58.8 at SS)
+  rests on it (`runs/36_top_tune.rst`).
+* The tuning stage repeats code of the ECO stage (the round's legalizing
+  and routing of touched nets, the session chaining, `iterm_xy`,
+  `sta_pin`, `electrical_violations`), since sharing it through
+  `flow/stages/7_eco.tcl` or a library file would rebuild the top's ECO
+  stage or every stage; `repair_design` still times its buffers without
+  parasitics in both stages.
 * The repair at global routing does not converge. Run 32 repaired once in
   the routing session, where hold repair is slow (3 buffers for 2,612
   endpoints in about 40 minutes; the cause was not traced) and setup read
@@ -149,28 +148,34 @@ Open:
   shared procedure; the top's `grt_hold_repair` setting is no longer read
   on its path through the repair passes; `repair_electrical` reads the
   whole SDC again to restore one case analysis.
-* The top's clock skew is 155.4 ps at SS (own check, run 35; run 34:
-  157.9 ps) and pclk's 98.5 ps (run 34: 52.0 ps, before the ECO's three
-  repeaters on pclk's root net). The tree builder's estimate on M7 missed
+* The top's clock skew is 166.5 ps at SS (own check, run 36; run 35:
+  155.4 ps) and pclk's 98.8 ps (run 34: 52.0 ps, before the ECO's three
+  repeaters on pclk's root net). Run 36's port-register chains hang four
+  more loads on the capture gate's output; how much of the 11.1 ps they
+  added was not measured apart. The tree builder's estimate on M7 missed
   much of the tree nets' resistance: on run 34's extraction the capture
   gate's level-1 net reached its leaf buffers with up to 264 ps of slew.
   The registers' arrivals hardly moved between the global route and the
   extraction (-6.4 ps on average), so the spread already stands at the
   global-routing stage.
-* Flat timing reads -118.4 ps of setup at SS where sign-off on the lanes'
-  Liberty views reads +6.1 ps (run 35; run 34: -254.6 against -24.3 ps);
-  flat hold now passes. The difference was not traced.
+* Flat timing reads -127.7 ps of setup at SS where sign-off on the lanes'
+  Liberty views reads +14.7 ps (run 36; run 35: -118.4 against +6.1 ps),
+  on paths from the replay bus into the lanes' hold buffers; the
+  difference was not traced. Flat hold at FF reads -5.0 ps on a path from
+  lane 4 into `u_search.capture_sqerr[86]`, where sign-off reads +3.0 ps;
+  the tuning stage's hold target (2 ps) leaves no room for the 4 to 6 ps by
+  which flat timing reads hold through a block worse.
 * The correlation of requirement 8 fails at both levels: the estimates
   before routing give vias almost no resistance while the extraction counts
   the kit's (lane run 23: 50.6%, 66.2% and 81.6% of the worst endpoints
-  within 15 ps), and at the top M3 reads 1.157 and M6 0.768 of extraction
-  (run 35). A per-layer calibration of the top's C by run 32's ratios was
+  within 15 ps), and at the top M3 reads 1.155 and M6 0.767 of extraction
+  (run 36). A per-layer calibration of the top's C by run 32's ratios was
   tried in run 33 and withdrawn: the ratios come from detailed-route
   lengths and the estimates use global-route lengths.
 * The lane's clock skew (37.4 ps) is over the 30 ps allowance that the
   placement margin assumes; setup still met at sign-off.
 * In `doc/design_review.rst`, R10 (IR drop with pad-sized sources) and R12
-  (spine traffic) were judged on runs without the top's routed ECO. Run 35
+  (spine traffic) were judged on runs without the top's routed ECO. Run 36
   passes sign-off's IR check at 1.52% (VSS; VDD 0.93%) against 1.6%. The IR pass rests on a
   strap lying near the line where sign-off draws each lane's current;
   placed midway, the same straps read 1.73% and 1.65% in the own solve
@@ -226,7 +231,7 @@ netlist, SPEF and SDC. A stage reruns only when the content of its inputs
 changes. `make signoff` runs both levels to GDS, the project's own checks
 (floorplan, scan shift, four-state reset, clock tree, correlation, flat
 timing and each check's failing case) and `signoff run` on both levels.
-Its steps were run one by one for runs 13 to 17, 23 to 25, 32, 34 and 35; `make
+Its steps were run one by one for runs 13 to 17, 23 to 25, 32, 34, 35 and 36; `make
 signoff` ran end to end in a clean clone of d90629d, whose top layout
 stopped in its ECO, and again at 78e0030 (see below).
 The test command is
