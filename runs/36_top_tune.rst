@@ -181,7 +181,7 @@ the pending rows of ``electrical``, ``clocks`` and ``record`` removed
 (``reports/36_cerise_rpo_signoff.txt``): **SIGNOFF PASS cerise_rpo, 29
 checks passed**; not applicable: frozen, antenna, rebuilt, faults and
 record, whose 15 figures were written to ``runs/signoff.csv`` by this run
-and not compared (no later run has compared them).
+and not compared there (a second run compared them, below).
 
 * ``slack`` in both modes at every corner: setup +14.7 ps at SS (func,
   ``u_search.capture_lowrel[43]`` to
@@ -205,6 +205,19 @@ and not compared (no later run has compared them).
 * Figures: die 441.936 x 222.480 um, core 441.072 x 221.400 um,
   18,960 placed cells at the top, 211,007 over both levels, wire length
   393,334 um.
+
+A second whole run at 3bf043c without ``--record``, into its own folder
+(``signoff run signoff/cerise_rpo.toml -j 6 --out
+build/signoff_cmp/cerise_rpo``), compared those figures: SIGNOFF PASS
+cerise_rpo, 30 checks passed, ``record`` 17 of 17
+(``reports/36_cerise_rpo_signoff_compare.txt``).
+
+The lane was rebuilt from RTL in a clean clone of 3bf043c (the CI run's
+build through placement, then ``make LEVEL=rpo_lane finish abstract`` on
+4 threads, the router on the lane's 8): its ``7_eco.odb``, ``6_final.odb``,
+DEF, GDS, LEF and three Liberty views are byte-identical to the main
+build's, whose GDS the lane's sign-off above judged; its SPEFs differ only
+in their date line.
 
 5  Own checks on run 36
 =======================
@@ -239,7 +252,8 @@ layout:
 * ``make`` has built the tuning stage, the finish, the views and the
   hand-off in the main checkout, but the ECO checkpoint that it starts from
   is run 35's, which was run in a scratch copy with the same files; no
-  ``make signoff`` from a clean checkout has run since 78e0030.
+  ``make signoff`` from a clean checkout has run since 78e0030. The lane
+  alone was rebuilt from RTL in a clean clone, byte for byte.
 * The stage's registers at ports (58, found from timing paths) are not
   sign-off's 163, and its unrouted estimate of a chain read 66 to 76 ps
   early against the extraction; the target of 30 ps before the mean was

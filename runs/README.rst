@@ -539,6 +539,16 @@ commit, which holds the same sources.
      - 
      - 0
      - 18,960 placed
+   * - 36
+     - 3bf043c
+     - cerise_rpo
+     - ``signoff`` again, ``record`` compared (SIGNOFF PASS, 30 checks)
+     - +14.7
+     - 0
+     - SS +17.6, TT +12.2, FF +3.0
+     - 
+     - 0
+     - 18,960 placed
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
@@ -621,3 +631,5 @@ A nineteenth, at 64f2233 (the swap loops made one), passed all 12 steps.
 A twentieth, at 8638364 (the top's routed ECO rounds), passed all 12 steps
 in about 11 minutes.
 A twenty-first, at 3c17376 (run 35's records), passed all 12 steps.
+A twenty-second, at 3bf043c (the tuning stage and run 36's records), passed
+all 12 steps in about 14 minutes, beside a sign-off run.

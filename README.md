@@ -16,7 +16,9 @@ lane (`rpo_lane`): its sign-off run 23 gave SIGNOFF PASS, rebuilds at
 28db357, ebb6899 and 78e0030 gave the same DEF, LEF, Liberty views and
 SPEF, its ECO stage at 8638364 rebuilt the same `7_eco.odb` byte for byte,
 and its sign-off on the GDS written without header dates (run 36, working
-tree of 7bdc6c7) gave SIGNOFF PASS with 28 checks passed. The top
+tree of 7bdc6c7) gave SIGNOFF PASS with 28 checks passed. Rebuilt from RTL
+in a clean clone of 3bf043c, the lane's checkpoints, DEF, GDS, LEF and
+Liberty views came out byte-identical to the ones signed off. The top
 (`cerise_rpo`) has a finished layout from run 36: run 35's design up to
 its ECO stage (run 34's route plus the ECO stage of 8638364), then the
 tuning stage of 7bdc6c7, which puts repeater chains on slow nets, hangs
@@ -24,14 +26,16 @@ four late port registers behind clock-buffer chains from their gate,
 repairs on the extraction and moves two repeaters off the router's last
 markers. Its whole sign-off, the lock compared and run with `--record`,
 gave **SIGNOFF PASS cerise_rpo with 29 checks passed** (record not
-applicable: its figures were written by that run): setup +14.7 ps at SS,
+applicable: its figures were written by that run), and a second run at
+3bf043c without `--record` gave SIGNOFF PASS with 30, `record` compared:
+setup +14.7 ps at SS,
 hold +3.0 ps at FF, no pin over slew or capacitance, clk port skew 46.6 ps
 at SS against 58.8, 0 router and DRC violations. The project's own
 clock-tree, correlation and flat-timing checks still fail (listed below),
 and `make signoff` has not run from a clean checkout since 78e0030.
 RTL freeze is declared at 0610f43. Each figure names the run that made it,
 and `runs/README.rst` gives each run's commit. The figures of this README
-come from the commit 7bdc6c7 and earlier.
+come from the commits 3bf043c and earlier.
 
 ## Targets and results
 
@@ -91,8 +95,8 @@ Open:
   which was run in a scratch copy of the checkout with 8638364's files;
   `make` then built the tuning stage, the finish, the views and the
   hand-off in the main checkout, and reports them up to date at 7bdc6c7.
-* Run 36's sign-off wrote the top's figures to `runs/signoff.csv` (`--record`);
-  no later run has compared them, so `record` was not applicable in it.
+  The lane alone was rebuilt from RTL in a clean clone of 3bf043c, byte
+  for byte (`runs/36_top_tune.rst`).
 * Margins at sign-off are small: hold +3.0 ps at FF, slew 0.3142 ns at SS
   against 0.32, clock-pin slew 52.9 ps at TT against 60. The tuning stage's
   registers at ports (58, found from timing paths) are not sign-off's 163,
@@ -100,6 +104,15 @@ Open:
   extraction; its target of 30 ps before the mean was set from a dry
   session on run 35, and the port skew's margin (46.6 ps of 58.8 at SS)
   rests on it (`runs/36_top_tune.rst`).
+* The top's ECO stage (`runs/35_top_eco.rst`) left 56 pins over slew or
+  capacitance by its own count, which the tuning stage then took; its
+  slow-net cut skips a net whose every sink is slow, which leaves such
+  nets to `repair_design`. Routing the nets of the router's last markers
+  again made the markers more, not fewer, in both of its rounds where it
+  ran (3 to 6 to 9, 7 to 11); its third round's detailed route ended on 0.
+  Its option that frees cells near changed ones is not used by the top:
+  with 3 um it freed 7,271 cells and its global route did not finish in
+  27 minutes.
 * The tuning stage repeats code of the ECO stage (the round's legalizing
   and routing of touched nets, the session chaining, `iterm_xy`,
   `sta_pin`, `electrical_violations`), since sharing it through
@@ -244,7 +257,7 @@ checks, the checks' own failing cases, the top's synthesis and
 `signoff run --early` at both levels. It passed 12 of 12 steps in a clean
 clone with an empty HOME at 8dd7550, af4ddb7, ff4fcf5, 302ce55, 9f69ecf,
 85a3812, 1a991d0, 5538939, 5229b44, 0b016f4, 37e0dd7, 28db357, ebb6899,
-053c4db, 01c92a5, 64f2233, 8638364 and 3c17376. The layout stages
+053c4db, 01c92a5, 64f2233, 8638364, 3c17376 and 3bf043c. The layout stages
 after placement, the clock-tree, correlation and flat-timing checks and
 their failing cases are not in CI, since they need the routed levels; they
 run under `make signoff`. The script checks for Icarus Verilog and for
