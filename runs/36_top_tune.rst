@@ -149,10 +149,13 @@ its lower edge (y = 117.18 um) and V2 vias of ``slowfix_43_net`` and
 ``slowfix_33_net``, which the router had run on the last M2 track below the
 lane (y = 117.153 um) to sinks in the spine's top rows. Scratch sessions on
 the first run's checkpoint: routing the two nets again gave the same four
-(shifted by up to 0.6 um); global-routing adjustments of 1.0 on M3 to M5
-around them gave four again; M2 and M4 obstructions 60 nm wide along every
-lane's spine edge gave 356 after four iterations (stopped); the two
-repeaters moved next to their sinks gave 0, on 5 router threads. The
+(shifted by up to 0.6 um); with global-routing adjustments of 1.0 on M3
+to M5 around them the router stood at four from its second iteration to
+its sixth, when it was stopped; M2 and M4 obstructions 60 nm wide along
+every lane's spine edge left 356 after three iterations (stopped); the two
+repeaters moved next to their sinks gave 0, on 5 router threads. In run
+36's own routes the router reached its last four markers in its 9th
+iteration (round 1) and its 6th (round 2), and kept them to its 30th. The
 marker round does the last on 10.
 
 The finish read setup +14.7 ps and hold +17.6 ps at SS and +3.0 ps at FF.

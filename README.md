@@ -113,6 +113,13 @@ Open:
   Its option that frees cells near changed ones is not used by the top:
   with 3 um it freed 7,271 cells and its global route did not finish in
   27 minutes.
+* The comment on the marker round in `flow/stages/7_tune.tcl` says that
+  the router kept its four markers from its 11th iteration (it reached
+  them in its 9th and 6th), that global-routing adjustments gave the same
+  four (that session was stopped at four after six iterations) and that
+  M2 and M4 strips gave 356 (after three iterations, stopped). It was left
+  as it is, since an edit would run the stage again;
+  `runs/36_top_tune.rst` gives the figures.
 * The tuning stage repeats code of the ECO stage (the round's legalizing
   and routing of touched nets, the session chaining, `iterm_xy`,
   `sta_pin`, `electrical_violations`), since sharing it through
