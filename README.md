@@ -120,6 +120,10 @@ Open:
   M2 and M4 strips gave 356 (after three iterations, stopped). It was left
   as it is, since an edit would run the stage again;
   `runs/36_top_tune.rst` gives the figures.
+* The tuning stage's slow-net repair leaves alone the lanes' input pins
+  and nets driven from a port, and a net whose slow sinks lie on both
+  sides of its driver gets one chain towards their common centre, which
+  may help little; none of these was among run 36's slow nets.
 * The tuning stage repeats code of the ECO stage (the round's legalizing
   and routing of touched nets, the session chaining, `iterm_xy`,
   `sta_pin`, `electrical_violations`), since sharing it through
