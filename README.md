@@ -123,7 +123,9 @@ Open:
 * The tuning stage's slow-net repair leaves alone the lanes' input pins
   and nets driven from a port, and a net whose slow sinks lie on both
   sides of its driver gets one chain towards their common centre, which
-  may help little; none of these was among run 36's slow nets.
+  may help little. Sign-off found no pin over the slew limit on run 36,
+  so none of these was left over the limit there; which nets the stage
+  skipped for these reasons was not logged.
 * The tuning stage repeats code of the ECO stage (the round's legalizing
   and routing of touched nets, the session chaining, `iterm_xy`,
   `sta_pin`, `electrical_violations`), since sharing it through
