@@ -97,7 +97,7 @@ Open:
   hand-off in the main checkout, and reports them up to date at 7bdc6c7.
   The lane alone was rebuilt from RTL in a clean clone of 3bf043c, byte
   for byte (`runs/36_top_tune.rst`). A repeat of the top's tuning stage by `make` in a scratch
-  copy of the build (aa23f4b's files, from the same `7_eco.odb`) gave the
+  copy of the build (d428e95's files, from the same `7_eco.odb`) gave the
   same figures for rounds 0 and 1 and was stopped in round 2's detailed
   route, unfinished, before this landing; its checkpoint was not compared.
 * Margins at sign-off are small: hold +3.0 ps at FF, slew 0.3142 ns at SS
