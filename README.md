@@ -129,6 +129,13 @@ Open:
   may help little. Sign-off found no pin over the slew limit on run 36,
   so none of these was left over the limit there; which nets the stage
   skipped for these reasons was not logged.
+* Within `flow/stages/7_tune.tcl`, the repair round and the marker round
+  each carry their own copy of the legalizing with held cells, the
+  rerouting of touched nets, the checkpoint, the extraction and the next
+  session (about 25 lines each); folding them into one procedure would
+  run the stage again (51 minutes). The port-register chains mend after
+  the detailed route what the clock tree stage leaves (a deep gated branch
+  whose far end arrives late); the fix at that depth is not made.
 * The tuning stage repeats code of the ECO stage (the round's legalizing
   and routing of touched nets, the session chaining, `iterm_xy`,
   `sta_pin`, `electrical_violations`), since sharing it through
