@@ -52,10 +52,13 @@ endif
 # A stamp holds the hash of its stage's inputs and is rewritten only when
 # that hash changes. Stages depend on stamps, never on source dates, so a
 # fresh checkout over an old build folder redoes only what really changed.
+# Each make writes its own temporary file, so that two makes side by side
+# (make signoff runs the top's synthesis beside the lane) do not race on the
+# technology's stamp.
 define write_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(@F) changed"; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "stamp: $(@F) changed"; fi
 endef
 
 build/tech/stamps/tech.hash: flow/tech/make_tech.tcl FORCE

@@ -2,59 +2,91 @@
 # ============================================================================
 # run_signoff.sh : both levels to GDS, own checks and sign-off
 # ============================================================================
+#
+# Steps that do not need each other run side by side: the top's synthesis
+# beside the lane's layout, and the lane's checks and sign-off beside the
+# top's layout. The flow's stages keep THREADS (their results repeat only at
+# a fixed count); SIGNOFF_JOBS sets the sign-off runs' parallel jobs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-4}"
+SIGNOFF_JOBS="${SIGNOFF_JOBS:-$THREADS}"
 export THREADS
 LOGS=build/signoff_steps
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
 
-steps=()
-failed=0
-
-# Every step runs, whatever failed before it, and the summary lists each
+# Each step leaves its log and a status file; the summary reads them in a
+# fixed order, and a step without a status file counts as failed
 step() {
   local name="$1"
   shift
   local status=pass
+  echo "$(date -u +%H:%M:%S) start $name" >> "$LOGS/times.txt"
   if ! "$@" > "$LOGS/$name.log" 2>&1; then
     status=fail
-    failed=1
   fi
-  steps+=("$name $status")
-  printf "%-28s %s\n" "$name" "$status"
+  echo "$status" > "$LOGS/$name.status"
+  echo "$(date -u +%H:%M:%S) end   $name $status" >> "$LOGS/times.txt"
 }
 
 # ----------------------------------------------------------------------------
-# Layout
+# Layout of the lane, and the top's synthesis beside it
 # ----------------------------------------------------------------------------
 
-step lane_layout make LEVEL=rpo_lane finish abstract handoff
-step top_layout  make LEVEL=cerise_rpo finish abstract handoff
+step tech make tech
+step lane_layout make LEVEL=rpo_lane finish abstract handoff &
+step top_synth   make LEVEL=cerise_rpo synth &
+wait
 
 # ----------------------------------------------------------------------------
-# Own checks
+# The lane's checks and sign-off, beside the top's layout
 # ----------------------------------------------------------------------------
 
-for level in rpo_lane cerise_rpo; do
-  step "${level}_floorplan"   make LEVEL=$level check-floorplan
-  step "${level}_scan_shift"  make LEVEL=$level check-scan
-  step "${level}_clock_tree"  make LEVEL=$level check-clock-tree
-  step "${level}_correlation" make LEVEL=$level correlation
+lane_branch() {
+  step rpo_lane_floorplan   make LEVEL=rpo_lane check-floorplan
+  step rpo_lane_scan_shift  make LEVEL=rpo_lane check-scan
+  step rpo_lane_clock_tree  make LEVEL=rpo_lane check-clock-tree
+  step rpo_lane_correlation make LEVEL=rpo_lane correlation
+  # The top's levels check reads the lane's run, so the lane goes first
+  step signoff_rpo_lane     signoff run signoff/rpo_lane.toml -j "$SIGNOFF_JOBS"
+}
+lane_branch &
+step top_layout make LEVEL=cerise_rpo finish abstract handoff
+wait
+
+# ----------------------------------------------------------------------------
+# The top's sign-off, and beside it the top's checks and those across levels
+# ----------------------------------------------------------------------------
+
+step signoff_cerise_rpo signoff run signoff/cerise_rpo.toml -j "$SIGNOFF_JOBS" &
+step cerise_rpo_floorplan   make LEVEL=cerise_rpo check-floorplan
+step cerise_rpo_scan_shift  make LEVEL=cerise_rpo check-scan
+step cerise_rpo_clock_tree  make LEVEL=cerise_rpo check-clock-tree
+step cerise_rpo_correlation make LEVEL=cerise_rpo correlation
+step reset_four_state       make check-reset-x
+step flat_timing            make flat-timing
+step failing_cases          make check-cases
+wait
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+failed=0
+for name in tech lane_layout top_synth \
+            rpo_lane_floorplan rpo_lane_scan_shift rpo_lane_clock_tree rpo_lane_correlation \
+            signoff_rpo_lane top_layout \
+            cerise_rpo_floorplan cerise_rpo_scan_shift cerise_rpo_clock_tree cerise_rpo_correlation \
+            reset_four_state flat_timing failing_cases signoff_cerise_rpo; do
+  status=fail
+  if [ -f "$LOGS/$name.status" ]; then
+    status=$(cat "$LOGS/$name.status")
+  fi
+  [ "$status" = pass ] || failed=1
+  printf "%-28s %s\n" "$name" "$status"
 done
-step reset_four_state make check-reset-x
-step flat_timing      make flat-timing
-step failing_cases    make check-cases
-
-# ----------------------------------------------------------------------------
-# Sign-off
-# ----------------------------------------------------------------------------
-
-# The top's levels check reads the lane's run, so the lane goes first
-step signoff_rpo_lane   signoff run signoff/rpo_lane.toml -j "$THREADS"
-step signoff_cerise_rpo signoff run signoff/cerise_rpo.toml -j "$THREADS"
 
 for level in rpo_lane cerise_rpo; do
   grep -E '^SIGNOFF ' "$LOGS/signoff_$level.log" | tail -n 1 | sed "s/^/$level: /"
