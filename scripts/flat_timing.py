@@ -22,7 +22,9 @@ SCRIPT    = "scripts/flat_timing.tcl"
 TIMEOUT_S = 1800
 SHOWN     = 10
 
-RESULTS = ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "setup_crossing", "hold_crossing")
+RESULTS = ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "setup_crossing", "hold_crossing",
+           "slew_over", "cap_over")
+COUNTS  = ("slew_over", "cap_over")
 
 problems = []
 running = set()
@@ -252,12 +254,18 @@ def figure(value):
     return "-" if value is None else f"{value:.1f}"
 
 
+def count(value):
+    return "-" if value is None else f"{value:.0f}"
+
+
 def write_report(options, table, counts):
     header = ("mode", "corner", "setup WNS", "setup TNS", "hold WNS", "hold TNS",
-              "cross setup", "cross hold", "unloaded")
+              "cross setup", "cross hold", "slew over", "cap over", "unloaded")
     rows = [header]
     for (mode, corner), results in table.items():
-        rows.append((mode, corner) + tuple(figure(results.get(name)) for name in RESULTS)
+        rows.append((mode, corner)
+                    + tuple(count(results.get(name)) if name in COUNTS else figure(results.get(name))
+                            for name in RESULTS)
                     + (str(results.get("unloaded", "-")),))
     widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
     top_cells = counts["cerise_rpo"] - len(LANES) if "cerise_rpo" in counts else "-"
@@ -265,8 +273,10 @@ def write_report(options, table, counts):
             f"lane     {options.lane_odb}, {options.lane_spef}",
             f"cells    top {top_cells}, each lane {counts.get('rpo_lane', '-')}",
             "",
-            "Slack is in ps. The cross columns hold paths through a lane's pins, and unloaded",
-            "counts the drivers that reach no load and so have nothing to annotate.",
+            "Slack is in ps. The cross columns hold paths through a lane's pins, the over",
+            "columns count pins over Liberty's slew and capacitance limits on every cell of",
+            "both levels, and unloaded counts the drivers that reach no load and so have",
+            "nothing to annotate.",
             ""]
     for row in rows:
         body.append("  ".join(cell.ljust(widths[column]) if column < 2 else cell.rjust(widths[column])
@@ -331,6 +341,10 @@ def main():
             value = results.get(name)
             if isinstance(value, float) and value < 0:
                 fail(f"{mode} {corner}: {name.replace('_', ' ')} {value:.1f} ps")
+        for name, what in (("slew_over", "slew"), ("cap_over", "capacitance")):
+            value = results.get(name)
+            if isinstance(value, float) and value > 0:
+                fail(f"{mode} {corner}: {value:.0f} pins over Liberty's {what} limit")
 
     finish(options, table, counts)
 

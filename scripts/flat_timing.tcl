@@ -194,6 +194,13 @@ foreach side {max min} check {setup hold} {
     > $out_dir/paths_$check.rpt
 }
 
+# Slew and capacitance against Liberty's limits on every cell of both
+# levels. The lanes' views give their input pins no limit, so only the flat
+# netlist shows the slew that a net of the top brings to a lane's first cell.
+result slew_over [sta::max_slew_violation_count]
+result cap_over  [sta::max_capacitance_violation_count]
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $out_dir/electrical.rpt
+
 # ----------------------------------------------------------------------------
 # Lane boundary
 # ----------------------------------------------------------------------------
