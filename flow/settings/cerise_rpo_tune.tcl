@@ -62,9 +62,3 @@ set tune_block_heights     16
 # iterations (overflow 25 in a scratch session on the block-input chains)
 set tune_fresh_route            1
 set tune_fresh_route_iterations 20
-
-# Where the router finds a lane pin without an access point (DRT-1231, run
-# 37's second round), the wires of the nets on that lane's pins within 3 um
-# are destroyed and routed again, at most twice
-set tune_access_um       3
-set tune_access_attempts 2

@@ -82,8 +82,6 @@ set tune_block_near_um     25
 set tune_block_heights     16
 set tune_fresh_route       0
 set tune_fresh_route_iterations 20
-set tune_access_um         3
-set tune_access_attempts   2
 source $tune_settings
 
 if {$round == 0} {
@@ -683,64 +681,6 @@ proc tune_route_end {report} {
   }
 }
 
-# Detailed routing of the touched nets. In run 37's second round the router
-# stopped with DRT-1231 (a lane pin without an access point) on a net that
-# the round had touched, among the wires of the nets that it had not. Where
-# it stops so, the wires of every net on a pin of the same instance within
-# tune_access_um of that pin are destroyed, the nets without wires are
-# routed globally again and the router runs again, up to
-# tune_access_attempts times (with tune_fresh_route only, whose global route
-# takes any net without wires).
-proc tune_detailed_route {drc_report} {
-  global tune_route_end_iteration tune_access_um tune_access_attempts tune_fresh_route build_dir
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -droute_end_iter $tune_route_end_iteration -output_drc $drc_report \
-      -save_guide_updates -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [lsort -unique [lmap {-> pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]]
-    if {[llength $pins] == 0 || $attempt > $tune_access_attempts || !$tune_fresh_route} {
-      error "detailed route: $message"
-    }
-    set cleared [dict create]
-    foreach pin $pins {
-      set cut [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-      if {$inst eq "NULL"} {
-        error "detailed route: DRT-1231 on $pin, whose instance is not in the block"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-      if {$iterm eq "NULL"} {
-        error "detailed route: DRT-1231 on $pin, which is not a pin of its instance"
-      }
-      lassign [iterm_xy $iterm] px py
-      foreach other [$inst getITerms] {
-        set net [$other getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-          continue
-        }
-        lassign [iterm_xy $other] ox oy
-        if {abs($ox - $px) + abs($oy - $py) <= $tune_access_um * $dbu} {
-          dict set cleared [$net getName] $net
-        }
-      }
-    }
-    dict for {name net} $cleared {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    puts "detailed route: DRT-1231 on [join $pins], wires of [dict size $cleared] nets destroyed, attempt [expr {$attempt + 1}]"
-    tune_route_end $build_dir/reports/7_tune_congestion.rpt
-  }
-}
-
 # ----------------------------------------------------------------------------
 # A round
 # ----------------------------------------------------------------------------
@@ -832,7 +772,8 @@ if {$round == 0 || ($round < $tune_round_limit &&
   }
   puts "tune round $round: [dict size $touched] nets to route again"
   tune_route_end $build_dir/reports/7_tune_congestion.rpt
-  tune_detailed_route $build_dir/reports/7_tune_drc.rpt
+  detailed_route -droute_end_iter $tune_route_end_iteration -output_drc $build_dir/reports/7_tune_drc.rpt \
+    -save_guide_updates -verbose 1
 
   # Extraction drops the router's patches, so the database is written first
   write_checkpoint 7_tune
@@ -922,7 +863,8 @@ if {$round > 0 && $drc_count > 0 && $marker_rounds < $tune_marker_rounds} {
     }
     puts "marker round $marker_rounds: [llength $moved] repeaters moved, [dict size $touched] nets to route again"
     tune_route_end $build_dir/reports/7_tune_congestion.rpt
-    tune_detailed_route $build_dir/reports/7_tune_drc.rpt
+    detailed_route -droute_end_iter $tune_route_end_iteration -output_drc $build_dir/reports/7_tune_drc.rpt \
+      -save_guide_updates -verbose 1
     write_checkpoint 7_tune
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rc_rules
