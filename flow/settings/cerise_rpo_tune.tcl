@@ -41,24 +41,3 @@ set tune_route_end_iteration 30
 # Repeaters of this stage on the nets of the router's last markers are moved
 # to their sinks once, and their nets routed again (see 7_tune.tcl)
 set tune_marker_rounds 1
-
-# Nets into the lanes' inputs (see 7_tune.tcl). On run 36's final layout,
-# 1,393 lane input pins on 207 broadcast nets read over Liberty's 320 ps at
-# SS (up to 1.65 ns), where neither the lanes' views nor sign-off's check
-# sets a limit. Nets with a lane pin over 280 ps get repeater chains along
-# the spine: a buffer at each column of the lane pins (the lanes stand
-# 110.4 um apart, each column a pin of an upper and a lower lane), with a
-# repeater between columns so that no stage drives more than 55 um.
-set tune_block_inputs      1
-set tune_block_slew_ps     280
-set tune_block_limit_ps    320
-set tune_block_segment_um  55
-set tune_block_column_um   20
-set tune_block_near_um     25
-set tune_block_heights     16
-
-# The rounds' global routing: a plain global_route of the touched nets around
-# the other nets' detailed wires (see 7_tune.tcl), with 20 congestion
-# iterations (overflow 25 in a scratch session on the block-input chains)
-set tune_fresh_route            1
-set tune_fresh_route_iterations 20

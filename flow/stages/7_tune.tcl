@@ -73,15 +73,6 @@ set tune_hold_target_ps    2
 set tune_setup_target_ps   3
 set tune_route_end_iteration $route_end_iteration
 set tune_marker_rounds     0
-set tune_block_inputs      0
-set tune_block_slew_ps     280
-set tune_block_limit_ps    320
-set tune_block_segment_um  55
-set tune_block_column_um   20
-set tune_block_near_um     25
-set tune_block_heights     16
-set tune_fresh_route       0
-set tune_fresh_route_iterations 20
 source $tune_settings
 
 if {$round == 0} {
@@ -269,163 +260,6 @@ proc repair_slow_nets {limit_ps group_sinks segment_um master_name} {
     }
   }
   puts "slow nets: [expr {[llength $work] / 3}] nets mended, $added buffers added"
-  return $added
-}
-
-# ----------------------------------------------------------------------------
-# Nets into the blocks' inputs
-# ----------------------------------------------------------------------------
-
-# A block's Liberty view (write_timing_model) gives its inputs no slew limit
-# and times each by one number, whatever the slew there. So neither the
-# resizer nor sign-off's electrical check sees the slew at a block's input
-# pin, and the top's timing does not see what that slew does to the block's
-# first cell. On run 36 the broadcast nets from the replay and the search
-# units (one driver in the spine, a pin on each of the eight lanes, up to
-# 280 um away) reached the far lanes with up to 1.65 ns of slew at SS: 1,393
-# lane pins on 207 nets over 320 ps, which flat timing read as a setup miss
-# of 127.7 ps. repair_block_inputs gives each such net a repeater chain along
-# the spine on each side of its driver. The sinks are cut into columns (no
-# wider than column_um); from the driver outwards, each column hangs on a
-# buffer at its centre, fed by the last column's buffer through repeaters no
-# more than segment_um apart. Columns within near_um of the driver stay on
-# its net. A net is mended when one of its block input pins reads over
-# limit_ps at either corner.
-proc block_input_slews {limit_ps} {
-  set block [ord::get_db_block]
-  set count 0
-  set worst 0.0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set slew [pin_slew [sta_pin $iterm]]
-      if {$slew > $limit_ps} {
-        incr count
-      }
-      if {$slew > $worst} {
-        set worst $slew
-      }
-    }
-  }
-  return [list $count $worst]
-}
-
-proc repair_block_inputs {limit_ps segment_um column_um near_um tracks_across master_name} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "block inputs: no master $master_name"
-  }
-  set work {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
-      continue
-    }
-    set slow 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] &&
-          [pin_slew [sta_pin $iterm]] > $limit_ps} {
-        set slow 1
-        break
-      }
-    }
-    if {$slow} {
-      lappend work $net $driver
-    }
-  }
-
-  set added 0
-  set index 0
-  foreach {net driver} $work {
-    lassign [iterm_xy $driver] dx dy
-    # Columns of sinks, cut where a sink lies over column_um right of the
-    # column's first
-    set keyed {}
-    set ylo $dy
-    set yhi $dy
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [iterm_xy $iterm] x y
-        lappend keyed [list $x $y $iterm]
-        set ylo [expr {min($ylo, $y)}]
-        set yhi [expr {max($yhi, $y)}]
-      }
-    }
-    # Every repeater of a net stands on one height of its own between its
-    # lowest and highest pin, the nets spread over tracks_across heights.
-    # With every chain on the spine's centre line, the global router found
-    # 6,824 gcell edges over capacity on M6 alone after three iterations.
-    set inset [expr {min($dbu / 2, ($yhi - $ylo) / 4)}]
-    set slot [expr {($index * 7) % $tracks_across}]
-    set ty [expr {$ylo + $inset + ($slot + 0.5) / $tracks_across * ($yhi - $ylo - 2 * $inset)}]
-    incr index
-    set columns {}
-    set members {}
-    set first ""
-    foreach entry [lsort -integer -index 0 $keyed] {
-      set x [lindex $entry 0]
-      if {$first ne "" && $x - $first > $column_um * $dbu} {
-        lappend columns $members
-        set members {}
-        set first ""
-      }
-      if {$first eq ""} {
-        set first $x
-      }
-      lappend members [lindex $entry 2]
-    }
-    if {[llength $members] > 0} {
-      lappend columns $members
-    }
-    # Each side of the driver, nearest column first
-    set left {}
-    set right {}
-    foreach members $columns {
-      lassign [centre_of $members] cx cy
-      set cy $ty
-      if {$cx < $dx} {
-        lappend left [list $cx $cy $members]
-      } else {
-        lappend right [list $cx $cy $members]
-      }
-    }
-    set buffers 0
-    foreach side [list [lsort -real -decreasing -index 0 $left] [lsort -real -index 0 $right]] {
-      set source $net
-      set px $dx
-      set py $dy
-      foreach column $side {
-        lassign $column cx cy members
-        set distance [expr {(abs($cx - $px) + abs($cy - $py)) / double($dbu)}]
-        if {$source eq $net && $distance <= $near_um} {
-          continue
-        }
-        set count [expr {max(1, int(ceil($distance / $segment_um)))}]
-        for {set i 1} {$i <= $count} {incr i} {
-          set f [expr {double($i) / $count}]
-          set source [new_buffer $master [free_name lanefix] $source \
-            [expr {$px + $f * ($cx - $px)}] $ty SIGNAL]
-          incr buffers
-        }
-        move_sinks $members $source
-        set px $cx
-        set py $cy
-      }
-    }
-    incr added $buffers
-    puts [format "block inputs: %s, %d columns, %d repeaters" [$net getName] [llength $columns] $buffers]
-  }
-  puts "block inputs: [expr {[llength $work] / 2}] nets mended, $added buffers added"
   return $added
 }
 
@@ -652,35 +486,6 @@ proc next_session {} {
   exit
 }
 
-# Global routing of the nets that a round touched. The incremental router
-# (global_route -start_incremental before the edits, -end_incremental after)
-# reroutes them among the guides of every other net. On run 36's ECO
-# checkpoint, with the 2,008 nets of the block-input chains, it had not
-# finished after 72 minutes, nor after 14 minutes in a scratch session with
-# five congestion iterations. A plain global_route on the same design, whose
-# other nets keep their detailed wires, routes only the nets without wires
-# around those wires: 20 congestion iterations took 289 s and left an
-# overflow of 25 (7,668 after three), and the detailed router took the
-# markers from 23,933 to 2,261 and 1,447 in its first two iterations
-# (scratch sessions, runs/37_lane_inputs.rst). A level that sets
-# tune_fresh_route routes that way in every round.
-proc tune_route_start {} {
-  global tune_fresh_route
-  if {!$tune_fresh_route} {
-    global_route -start_incremental
-  }
-}
-
-proc tune_route_end {report} {
-  global tune_fresh_route tune_fresh_route_iterations
-  if {$tune_fresh_route} {
-    global_route -allow_congestion -congestion_iterations $tune_fresh_route_iterations \
-      -congestion_report_file $report -verbose
-  } else {
-    global_route -end_incremental -allow_congestion -congestion_report_file $report
-  }
-}
-
 # ----------------------------------------------------------------------------
 # A round
 # ----------------------------------------------------------------------------
@@ -688,9 +493,8 @@ proc tune_route_end {report} {
 set setup_wns [sta::worst_slack -max -corner slow]
 set hold_wns  [sta::worst_slack -min -corner fast]
 set electrical [electrical_violations]
-lassign [block_input_slews $tune_block_limit_ps] block_over block_worst
-puts [format "tune round %d: setup WNS %.1f ps (SS), hold WNS %.1f ps (FF), %d pins over slew or capacitance, %d block input pins over %d ps (worst %.1f ps)" \
-  $round $setup_wns $hold_wns $electrical $block_over $tune_block_limit_ps $block_worst]
+puts [format "tune round %d: setup WNS %.1f ps (SS), hold WNS %.1f ps (FF), %d pins over slew or capacitance" \
+  $round $setup_wns $hold_wns $electrical]
 
 set drc_report $build_dir/reports/[expr {$round == 0 ? "7_eco" : "7_tune"}]_drc.rpt
 set drc_count [count_drc_markers $drc_report]
@@ -703,7 +507,7 @@ if {$round == 0 || ($round < $tune_round_limit &&
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-  tune_route_start
+  global_route -start_incremental
 
   # The first round makes this stage's own edits and nothing else, since
   # the nets that they add are timed without parasitics until the next
@@ -714,10 +518,6 @@ if {$round == 0 || ($round < $tune_round_limit &&
     foreach clock $tune_port_clocks {
       incr edits [chain_registers $clock $tune_port_late_ps $tune_port_target_ps $tune_port_stage_ps \
         $tune_port_segment_um $tune_port_max_buffers $tune_port_setup_ps]
-    }
-    if {$tune_block_inputs} {
-      incr edits [repair_block_inputs $tune_block_slew_ps $tune_block_segment_um $tune_block_column_um \
-        $tune_block_near_um $tune_block_heights $tune_buffer]
     }
     incr edits [repair_slow_nets $tune_slew_ps $tune_group_sinks $tune_segment_um $tune_buffer]
     incr edits_total $edits
@@ -771,7 +571,7 @@ if {$round == 0 || ($round < $tune_round_limit &&
     }
   }
   puts "tune round $round: [dict size $touched] nets to route again"
-  tune_route_end $build_dir/reports/7_tune_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/7_tune_congestion.rpt
   detailed_route -droute_end_iter $tune_route_end_iteration -output_drc $build_dir/reports/7_tune_drc.rpt \
     -save_guide_updates -verbose 1
 
@@ -832,7 +632,7 @@ if {$round > 0 && $drc_count > 0 && $marker_rounds < $tune_marker_rounds} {
     puts "marker round $marker_rounds: [$inst getName] moved to its sinks on $name"
   }
   if {[llength $moved] > 0} {
-    tune_route_start
+    global_route -start_incremental
     set locked {}
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
@@ -862,7 +662,7 @@ if {$round > 0 && $drc_count > 0 && $marker_rounds < $tune_marker_rounds} {
       }
     }
     puts "marker round $marker_rounds: [llength $moved] repeaters moved, [dict size $touched] nets to route again"
-    tune_route_end $build_dir/reports/7_tune_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/7_tune_congestion.rpt
     detailed_route -droute_end_iter $tune_route_end_iteration -output_drc $build_dir/reports/7_tune_drc.rpt \
       -save_guide_updates -verbose 1
     write_checkpoint 7_tune
@@ -900,9 +700,6 @@ puts $report [format "%-32s %10.1f ps" "total negative setup slack" [sta::total_
 puts $report [format "%-32s %10.1f ps" "worst hold slack (SS, OCV)" [sta::worst_slack -min -corner slow]]
 puts $report [format "%-32s %10.1f ps" "worst hold slack (FF, OCV)" [sta::worst_slack -min -corner fast]]
 puts $report [format "%-32s %10d" "pins over slew or capacitance" [electrical_violations]]
-lassign [block_input_slews $tune_block_limit_ps] block_over block_worst
-puts $report [format "%-32s %10d" "block inputs over $tune_block_limit_ps ps" $block_over]
-puts $report [format "%-32s %10.1f ps" "worst block input slew" $block_worst]
 foreach {clock worst} $port_report {
   puts $report [format "%-32s %10.1f ps" "port registers' spread, $clock" $worst]
 }
