@@ -226,6 +226,25 @@ each extraction as the ECO stage's rounds do, and a marker round moves the
 stage's repeaters on nets named in the router's last markers to their sinks
 (``flow/settings/cerise_rpo_tune.tcl``, run 36).
 
+The lanes' Liberty views, written by ``write_timing_model``, give the lanes'
+input pins no slew limit and time each input by one number, whatever the
+slew there. Neither the resizer nor sign-off's electrical check therefore
+sees the slew that a net of the top brings to a lane's pin, and the top's
+timing does not see what that slew does to the lane's first cell. On run 36
+the broadcast nets from the replay and search units into all eight lanes
+(one driver in the spine, pins up to 280 um away, routed largely on M6 and
+M7 over the lanes because the spine's tracks were taken) brought up to
+1.65 ns to the far lanes at SS. Flat timing, which reads both levels' cells
+and since 07dfe75 counts the pins over Liberty's slew and capacitance
+limits, finds 1,409 pins over the 320 ps limit at SS and a setup miss of
+127.7 ps there (``runs/37_lane_inputs.rst``). Repeater chains for these
+nets in the tuning stage were tried in run 37 and taken out again: the
+2,139 nets of its first round did not route incrementally in 72 minutes,
+routed otherwise they left the router on 1,580 markers in the second
+round, and the third round crashed. The limit belongs in the lanes' views
+or the top's constraints, with the chains planned at placement; that
+rebuilds the top from its floorplan and is not done.
+
 The clock tree is built from BUFx4 to BUFx16f in LVT with wires estimated on
 M5 in the lane and M7 at the top. The SRAMs' clock pins are taken off the
 clock net before the tree is built, since the tree builder would clock them

@@ -549,6 +549,26 @@ commit, which holds the same sources.
      - 
      - 0
      - 18,960 placed
+   * - 37
+     - 623ab51
+     - cerise_rpo
+     - tuning stage with repeater chains for the lanes' inputs, round 1 (1,800 buffers on 208 nets, 2,139 nets routed)
+     - -148.1
+     - 
+     - FF -80.0
+     - 75
+     - 6
+     - 
+   * - 37
+     - bab6ac0
+     - cerise_rpo
+     - the same stage, round 2 after its DRT-1231 retry; round 3 crashed, the changes were taken out (b8501b5)
+     - -291.2
+     - 
+     - FF -3.6
+     - 2
+     - 1,580
+     - 
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
@@ -603,6 +623,10 @@ Records:
   slow nets, clock-buffer chains for late port registers, a marker round)
   on run 35's ECO checkpoint, the GDS without header dates, and the first
   SIGNOFF PASS of the top.
+* ``37_lane_inputs.rst``: run 37, the slew that the top's broadcast nets
+  bring to the lanes' inputs, which neither the lanes' views nor sign-off
+  limit, flat timing's slew count, repeater chains for it in the tuning
+  stage (taken out again), and ``make signoff`` in a clean clone.
 
 A fourth clean CI run, at 8dd7550, passed all 12 steps in about 12 minutes,
 with coverage added to the function steps, a fifth, at af4ddb7, passed

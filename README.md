@@ -31,8 +31,16 @@ applicable: its figures were written by that run), and a second run at
 setup +14.7 ps at SS,
 hold +3.0 ps at FF, no pin over slew or capacitance, clk port skew 46.6 ps
 at SS against 58.8, 0 router and DRC violations. The project's own
-clock-tree, correlation and flat-timing checks still fail (listed below),
-and `make signoff` has not run from a clean checkout since 78e0030.
+clock-tree, correlation and flat-timing checks still fail (listed below).
+Flat timing shows what sign-off cannot: the top's broadcast nets into the
+lanes bring up to 1.65 ns of slew to the lanes' input pins at SS, where the
+lanes' Liberty views and the top's constraints set no limit, and the paths
+through them miss setup by 127.7 ps when both levels' cells are timed
+(run 37's analysis of run 36's layout). Repeater chains for those nets in
+the tuning stage were tried in run 37 and taken out again, since the
+layout they gave did not route clean. So the top's SIGNOFF PASS holds
+against the sign-off's checks, but the design does not meet its 850 MHz
+target at SS once the lanes' first cells are timed flat.
 RTL freeze is declared at 0610f43. Each figure names the run that made it,
 and `runs/README.rst` gives each run's commit. The figures of this README
 come from the commits 3bf043c and earlier.
@@ -47,6 +55,7 @@ The specification's targets and the measured results are listed below.
 | Lane hold, extracted, both modes | no violation | +43.8 ps SS, +26.3 ps TT, +6.3 ps FF | 23 (`signoff`) |
 | Top setup and hold, both modes, SS and FF, extracted | no violation | setup +14.7 ps SS, +105.1 ps TT, +154.3 ps FF (func; shift +744.6 ps SS); hold +17.6 ps SS, +12.2 ps TT, +3.0 ps FF (both modes); run 35: setup +6.1 ps, hold +5.0 ps FF | 36 (`signoff`) |
 | Flat timing across the hierarchy | no violation | func: setup -127.7 ps SS and hold -5.0 ps FF (both fail), hold +9.8 ps SS; shift: hold +30.2 ps SS, +7.1 ps FF (run 35: func setup -118.4 ps, hold +2.4 ps FF) | 36 (`scripts/flat_timing.py`) |
+| Slew against Liberty's limit on both levels' cells, flat | no pin over 320 ps | 1,409 pins over at SS and 1,245 at FF (fail): lanes' first cells behind the top's broadcast nets, up to 1,680 ps; 2 at the top, up to 349.5 ps | 36's layout, 07dfe75's `scripts/flat_timing.py` |
 | Window interval | at most 4,150 cycles | 4,145 | 36 (`signoff` bench) |
 | Turnaround, last sample to next pass | at most 54 cycles | 50 | 36 (`signoff` bench) |
 | Add-compare-select | one cycle | one cycle (`rtl/rpo_acs.sv`) | by construction |
@@ -89,6 +98,26 @@ top's finish stamp holds the lane's GDS.
 
 Open:
 
+* Slew at the lanes' input pins (`runs/37_lane_inputs.rst`). The lanes'
+  views, written by `write_timing_model`, carry no slew limit on their
+  inputs and time each input by one number, and the top's SDC sets no
+  `set_max_transition`, so neither the flow's repairs nor sign-off's
+  electrical check judge the slew at a lane's pin. On run 36's layout 1,393
+  lane pins on 207 broadcast nets (the replay bus, the search's point
+  step and centre, the pass threshold, the bus address; one driver in the
+  spine, a pin on every lane) read over 320 ps at SS, up to 1,652 ps; the
+  nets run mostly on M6 and M7 over the lanes, since the spine's tracks
+  are taken. Flat timing reads the setup miss of 127.7 ps that follows
+  and, since 07dfe75, counts 1,409 pins over the slew limit at SS. Run 37
+  gave the tuning stage repeater chains along the spine for these nets
+  (1,800 BUFx4 on 208 nets): the incremental global router did not finish
+  the 2,139 nets in 72 minutes, and with a plain global route the first
+  round routed to 6 markers, but the second round ended on 1,580 (mostly
+  shorts between the new chains and the replay bus) and the third crashed
+  in the resizer. Those changes were taken out (04d9af2, b8501b5). The
+  fix belongs earlier: an input slew limit in the lanes' views or the
+  top's constraints, and repeaters planned at the top's placement, which
+  rebuilds the top from its floorplan.
 * The flow of 7bdc6c7 (the ECO rounds and the tuning stage) has not been
   rebuilt from RTL in one go (`make signoff`, last run at 78e0030, see
   below). The top's ECO checkpoint that run 36 starts from is run 35's,
@@ -267,6 +296,12 @@ netlist, SPEF and SDC. A stage reruns only when the content of its inputs
 changes. `make signoff` runs both levels to GDS, the project's own checks
 (floorplan, scan shift, four-state reset, clock tree, correlation, flat
 timing and each check's failing case) and `signoff run` on both levels.
+Since 34338e3 it runs steps side by side where they do not need each
+other: the top's synthesis beside the lane's layout, the lane's checks and
+sign-off beside the top's layout, and the top's checks beside its
+sign-off. `THREADS` sets the flow's threads (4 by default; the layouts
+repeat only at a fixed count) and `SIGNOFF_JOBS` the sign-off runs' jobs;
+`build/signoff_steps/` holds each step's log, status and times.
 Its steps were run one by one for runs 13 to 17, 23 to 25, 32, 34, 35 and 36; `make
 signoff` ran end to end in a clean clone of d90629d, whose top layout
 stopped in its ECO, and again at 78e0030 (see below).
