@@ -48,7 +48,10 @@ read as stated.
   1,245 at FF in each mode, all but two of them lanes' first cells
   (``u_lane7/hold1588/A`` 1,680 ps at SS). The two at the top,
   ``_20699_/D`` (349.5 ps) and ``_20700_/A`` (336.8 ps), sign-off does
-  not list; the cause was not traced. The check fails on that layout
+  not list. ``_20699_/D`` is on ``lane_score_valid[6]``, which lane 1's
+  ``score_valid`` output drives; sign-off times that driver by the lane's
+  view, flat timing by the lane's own output cell. Why the view's output
+  slew reads lower was not traced. The check fails on that layout
   (``reports/37_flat_timing_run36.txt``), which is its failing case.
 
 2  Changes
@@ -168,3 +171,41 @@ The lane pins' slew stays open: the fix belongs in the lanes' views (an
 input slew limit) or the top's constraints, and in the top's placement,
 where the broadcast nets' repeaters can be planned, which rebuilds the top
 from its floorplan.
+
+4  make signoff in a clean clone
+===============================
+
+``THREADS=4 SIGNOFF_JOBS=6 make signoff`` in a clean clone of 34338e3,
+beside run 37's tuning starts (``reports/37_make_signoff.txt``). The first
+call built the technology and the top's synthesis (10 s, beside the lane),
+the lane to GDS with its views (36 minutes), the lane's checks and its
+sign-off (SIGNOFF PASS rpo_lane, 27 checks, ``lock`` not applicable in a
+clone) beside the top's layout, and the top up to its ECO stage (11:38 to
+14:41). Before the top's tuning stage the clone had been moved to bab6ac0
+(623ab51's and bab6ac0's stage files, pulled while the ECO stage ran);
+that tuning stage was ended at 14:45 together with the main checkout's
+third start, and the call went on to the top's checks on a missing layout
+and was ended too.
+
+The clone was then moved to b8501b5, whose stage files are 7bdc6c7's, and
+``make signoff`` was called again (14:46 to 16:17). Its stamps rebuilt only
+the top's tuning stage (59 minutes, the same rounds as run 36), the finish,
+the views and hand-off, then ran every check and both sign-offs:
+
+* SIGNOFF PASS rpo_lane, 27 passed; SIGNOFF PASS cerise_rpo, 29 passed
+  (``lock``, ``frozen``, ``antenna``, ``rebuilt`` and ``faults`` not
+  applicable);
+* floorplan, scan shift, four-state reset and the failing cases pass at
+  both levels; clock tree fails (lane 42.8 ps at SS and 37.4 ps at FF;
+  top clk 166.5 ps and pclk 98.8 ps at SS), correlation fails (top M3
+  1.155, M6 0.767, 48.4%, 55.5% and 70.5%), and flat timing fails with
+  run 36's figures and the new slew count (1,409 and 1,245 pins);
+* ``make signoff`` exited 1 on those failed steps.
+
+Against the main build: the lane's ``7_eco.odb``, ``6_final.odb``, DEF,
+GDS, LEF and three Liberty views, and the top's ``1_synth.v``, every
+checkpoint from ``2_floorplan.odb`` to ``7_tune.odb`` (run 35's
+``7_eco.odb`` among them, which was first made in a scratch copy),
+``6_final.odb``, DEF, GDS, LEF and three Liberty views are byte-identical;
+the SPEFs differ in their date line only. Together the two calls rebuilt
+both levels from RTL to the signed-off GDS, but no single call did.

@@ -569,6 +569,16 @@ commit, which holds the same sources.
      - 2
      - 1,580
      - 
+   * - 37
+     - 34338e3, then b8501b5
+     - both
+     - ``make signoff`` in a clean clone, two calls; layouts byte-identical to runs 23 and 36; SIGNOFF PASS at both levels (27 and 29 checks)
+     - +14.7
+     - 0
+     - SS +17.6, TT +12.2, FF +3.0
+     - 
+     - 0
+     - 211,007 over both levels
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was

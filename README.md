@@ -41,9 +41,13 @@ the tuning stage were tried in run 37 and taken out again, since the
 layout they gave did not route clean. So the top's SIGNOFF PASS holds
 against the sign-off's checks, but the design does not meet its 850 MHz
 target at SS once the lanes' first cells are timed flat.
+A `make signoff` in a clean clone, in two calls (34338e3, then b8501b5
+for the tuning stage onwards), rebuilt both levels byte for byte and gave
+SIGNOFF PASS at both (run 37).
 RTL freeze is declared at 0610f43. Each figure names the run that made it,
 and `runs/README.rst` gives each run's commit. The figures of this README
-come from the commits 3bf043c and earlier.
+come from the commits 3bf043c and earlier, and run 37's from 07dfe75 to
+b8501b5.
 
 ## Targets and results
 
@@ -72,7 +76,7 @@ The specification's targets and the measured results are listed below.
 | Top clock after global routing (SS) | | sinks 477.6 to 637.0 ps before padding, 588.9 to 647.9 ps after; setup -102.8 ps, hold -22.4 ps SS and -77.5 ps FF after four repair passes and a full route; detailed route setup -67.1 ps, hold -32.2 ps SS, 0 markers in 17.3 min | 34 (flow) |
 | Top ECO stage (flow's extraction) | | three routed rounds on run 34's route: 13 clock buffers, 20 slow-net cuts, lane pads, 159 hold buffers, 604 nets routed again, 32 threshold-voltage swaps; setup -67.8 to +6.1 ps SS, hold -50.4 to +5.0 ps FF, 367 to 56 pins over slew or capacitance, 0 router markers | 35 (flow) |
 | Top tuning stage (flow's extraction) | | on run 35's ECO checkpoint: 4 chains of 7 BUFx4 for late port registers, 67 buffers on 35 slow nets, then 2 buffers, 4 swaps and 31 hold buffers, then 2 repeaters moved off the router's markers; setup +6.1 to +14.7 ps SS, hold +5.0 to +3.0 ps FF, 57 to 0 pins over slew or capacitance, 4 to 0 router markers, 51 minutes | 36 (flow) |
-| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 37.4 ps; top clk 166.5 ps SS, 155.7 ps FF, insertion 593.3 to 759.8 ps SS, pclk 98.8 ps SS (both fail); the lanes within -20.7 to +15.7 ps of the top's mean (pass) | 23, 36 (`check_clock_tree.tcl`) |
+| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 42.8 ps SS, 37.4 ps FF; top clk 166.5 ps SS, 155.7 ps FF, insertion 593.3 to 759.8 ps SS, pclk 98.8 ps SS (both fail); the lanes within -20.7 to +15.7 ps of the top's mean (pass) | 23, 36 (`check_clock_tree.tcl`) |
 | Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.904, M3 1.155, M4 0.946, M6 0.767, M7 0.976; 48.4%, 55.5%, 70.5% against the extraction after the ECO and tuning rounds (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm) | 23, 36 (`correlation.py`) |
 | Scan shift through every chain | every chain | lane 4 of 4 (9 of 9 checks), top 40 of 40 | 23, 35 (`check_scan_shift.py`) |
 | No control output unknown after reset (Icarus) | every output | 13 of 13 at both levels | CI at 5229b44 |
@@ -118,17 +122,25 @@ Open:
   fix belongs earlier: an input slew limit in the lanes' views or the
   top's constraints, and repeaters planned at the top's placement, which
   rebuilds the top from its floorplan.
-* The flow of 7bdc6c7 (the ECO rounds and the tuning stage) has not been
-  rebuilt from RTL in one go (`make signoff`, last run at 78e0030, see
-  below). The top's ECO checkpoint that run 36 starts from is run 35's,
-  which was run in a scratch copy of the checkout with 8638364's files;
-  `make` then built the tuning stage, the finish, the views and the
-  hand-off in the main checkout, and reports them up to date at 7bdc6c7.
-  The lane alone was rebuilt from RTL in a clean clone of 3bf043c, byte
-  for byte (`runs/36_top_tune.rst`). A repeat of the top's tuning stage by `make` in a scratch
-  copy of the build (d428e95's files, from the same `7_eco.odb`) gave the
-  same figures for rounds 0 and 1 and was stopped in round 2's detailed
-  route, unfinished, before this landing; its checkpoint was not compared.
+* `make signoff` in a clean clone (run 37, `runs/37_lane_inputs.rst`)
+  rebuilt the signed-off layouts byte for byte, but not in one call. The
+  first call, at 34338e3, built the technology, both levels' synthesis,
+  the lane to GDS with its views and the top to its ECO stage; it was
+  ended when the tuning stage's experiment of 623ab51 and bab6ac0, pulled
+  into the clone before that stage, was stopped. The clone was then moved
+  to b8501b5, whose stage files are 7bdc6c7's, and a second call rebuilt
+  only what its stamps asked for: the tuning stage, the finish, views and
+  hand-off, every check and both sign-offs. Against the main build: the
+  lane's `7_eco.odb`, `6_final.odb`, DEF, GDS, LEF and three Liberty views,
+  and the top's `1_synth.v`, checkpoints from the floorplan to `7_tune.odb`
+  (including run 35's `7_eco.odb`, first made in a scratch copy),
+  `6_final.odb`, DEF, GDS, LEF and three Liberty views are identical; the
+  SPEFs differ only in their date line. The second call's sign-offs gave
+  SIGNOFF PASS rpo_lane (27 checks) and SIGNOFF PASS cerise_rpo (29
+  checks, `lock` not applicable in a clone); its clock-tree, correlation
+  and flat-timing steps failed as listed here, so it exited 1
+  (`runs/reports/37_make_signoff.txt`). No single call has yet run the
+  current flow from RTL to sign-off.
 * Margins at sign-off are small: hold +3.0 ps at FF, slew 0.3142 ns at SS
   against 0.32, clock-pin slew 52.9 ps at TT against 60. The tuning stage's
   registers at ports (58, found from timing paths) are not sign-off's 163,
@@ -237,7 +249,7 @@ Open:
   (run 36). A per-layer calibration of the top's C by run 32's ratios was
   tried in run 33 and withdrawn: the ratios come from detailed-route
   lengths and the estimates use global-route lengths.
-* The lane's clock skew (37.4 ps) is over the 30 ps allowance that the
+* The lane's clock skew (42.8 ps at SS, 37.4 ps at FF, run 37's clean rebuild of run 23's layout) is over the 30 ps allowance that the
   placement margin assumes; setup still met at sign-off.
 * In `doc/design_review.rst`, R10 (IR drop with pad-sized sources) and R12
   (spine traffic) were judged on runs without the top's routed ECO. Run 36
@@ -245,18 +257,10 @@ Open:
   strap lying near the line where sign-off draws each lane's current;
   placed midway, the same straps read 1.73% and 1.65% in the own solve
   (run 25's layout).
-* `make signoff` has not been run at 01c92a5 or later. A clean `make signoff` of
-  78e0030 with 4 threads
-  (`runs/reports/32_make_signoff.txt`) rebuilt both levels from RTL to GDS
-  with the same lane views and layout as run 23 and the same top DEF and
-  SPEF (the date aside) as run 32. Its floorplan, scan, four-state and
-  failing-case steps passed (flat timing's one-net lane SPEF case now
-  rejected with its expected message), the clock-tree, correlation and flat
-  timing checks failed as listed above, and the lane's sign-off gave
-  SIGNOFF PASS rpo_lane (27 checks; `lock` not compared in a clone). The
-  top's sign-off gave SIGNOFF OPEN with 25 checks passed (slack, clocks,
-  electrical and record open, `lock` not compared), so `make signoff` ran
-  to its end in 3 hours 20 minutes and exited 1 on the failed steps.
+* Before run 37, `make signoff` last ran whole at 78e0030 (3 hours 20
+  minutes with 4 threads, `runs/reports/32_make_signoff.txt`): it rebuilt
+  both levels to GDS and exited 1 on the clock-tree, correlation and flat
+  timing steps and the top's SIGNOFF OPEN of that flow.
 * Mutants that survive: at the lane, a clock-gate enable stuck at 1
   (`u_branch_metric.u_gate`) with no effect at the lane's ports under its
   protocol; at the top, lane 3's `score_valid` reset (the top reads only the
@@ -304,7 +308,8 @@ repeat only at a fixed count) and `SIGNOFF_JOBS` the sign-off runs' jobs;
 `build/signoff_steps/` holds each step's log, status and times.
 Its steps were run one by one for runs 13 to 17, 23 to 25, 32, 34, 35 and 36; `make
 signoff` ran end to end in a clean clone of d90629d, whose top layout
-stopped in its ECO, and again at 78e0030 (see below).
+stopped in its ECO, and again at 78e0030, and in two calls in a clean
+clone of 34338e3 and b8501b5 in run 37 (see above).
 The test command is
 
     bash .ci/run
