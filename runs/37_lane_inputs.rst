@@ -182,7 +182,7 @@ the lane to GDS with its views (36 minutes), the lane's checks and its
 sign-off (SIGNOFF PASS rpo_lane, 27 checks, ``lock`` not applicable in a
 clone) beside the top's layout, and the top up to its ECO stage (11:38 to
 14:41). Before the top's tuning stage the clone had been moved to bab6ac0
-(623ab51's and bab6ac0's stage files, pulled while the ECO stage ran);
+(623ab51's and bab6ac0's stage files, pulled while its route and ECO stages ran);
 that tuning stage was ended at 14:45 together with the main checkout's
 third start, and the call went on to the top's checks on a missing layout
 and was ended too.
