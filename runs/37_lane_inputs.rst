@@ -209,3 +209,23 @@ checkpoint from ``2_floorplan.odb`` to ``7_tune.odb`` (run 35's
 ``6_final.odb``, DEF, GDS, LEF and three Liberty views are byte-identical;
 the SPEFs differ in their date line only. Together the two calls rebuilt
 both levels from RTL to the signed-off GDS, but no single call did.
+
+5  Pictures and what was not run
+================================
+
+No layout picture was drawn for run 37: none of its three starts reached
+a finished layout (make deleted the tuning checkpoint of the second and
+third starts on their errors), and the layout that ``make signoff``
+rebuilt is run 36's, whose picture is ``img/cerise_rpo_final_run36.png``.
+The lane-pin counts of section 1 (1,393 pins on 207 nets, 1,596 over
+200 ps) come from a scratch ``sta`` session on the top with the lanes'
+slow views, not from a committed script; the tuning stage's own count on
+run 35's ECO checkpoint, with both corners, read 1,396. The cause of the
+round-2 shorts and of round 3's crash was not traced.
+
+The summary of ``scripts/run_signoff.sh`` lists its steps by name; since
+this record's last commit a status file of a step that the list leaves out
+fails the summary too. It was tried on a copy of this run's step logs: with
+an extra status file it printed that step as failed and exited 1, with
+every status set to pass it exited 0, and with ``flat_timing``'s status
+removed it failed that step.

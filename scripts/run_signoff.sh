@@ -74,12 +74,22 @@ wait
 # Summary
 # ----------------------------------------------------------------------------
 
+# The list names every step above, so that a step that never ran counts as
+# failed; a status file of a step that the list leaves out fails too.
+listed=(tech lane_layout top_synth
+        rpo_lane_floorplan rpo_lane_scan_shift rpo_lane_clock_tree rpo_lane_correlation
+        signoff_rpo_lane top_layout
+        cerise_rpo_floorplan cerise_rpo_scan_shift cerise_rpo_clock_tree cerise_rpo_correlation
+        reset_four_state flat_timing failing_cases signoff_cerise_rpo)
 failed=0
-for name in tech lane_layout top_synth \
-            rpo_lane_floorplan rpo_lane_scan_shift rpo_lane_clock_tree rpo_lane_correlation \
-            signoff_rpo_lane top_layout \
-            cerise_rpo_floorplan cerise_rpo_scan_shift cerise_rpo_clock_tree cerise_rpo_correlation \
-            reset_four_state flat_timing failing_cases signoff_cerise_rpo; do
+for file in "$LOGS"/*.status; do
+  name=$(basename "$file" .status)
+  if [[ " ${listed[*]} " != *" $name "* ]]; then
+    printf "%-28s %s\n" "$name" "fail (not in the summary's list)"
+    failed=1
+  fi
+done
+for name in "${listed[@]}"; do
   status=fail
   if [ -f "$LOGS/$name.status" ]; then
     status=$(cat "$LOGS/$name.status")

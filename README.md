@@ -59,7 +59,7 @@ The specification's targets and the measured results are listed below.
 | Lane hold, extracted, both modes | no violation | +43.8 ps SS, +26.3 ps TT, +6.3 ps FF | 23 (`signoff`) |
 | Top setup and hold, both modes, SS and FF, extracted | no violation | setup +14.7 ps SS, +105.1 ps TT, +154.3 ps FF (func; shift +744.6 ps SS); hold +17.6 ps SS, +12.2 ps TT, +3.0 ps FF (both modes); run 35: setup +6.1 ps, hold +5.0 ps FF | 36 (`signoff`) |
 | Flat timing across the hierarchy | no violation | func: setup -127.7 ps SS and hold -5.0 ps FF (both fail), hold +9.8 ps SS; shift: hold +30.2 ps SS, +7.1 ps FF (run 35: func setup -118.4 ps, hold +2.4 ps FF) | 36 (`scripts/flat_timing.py`) |
-| Slew against Liberty's limit on both levels' cells, flat | no pin over 320 ps | 1,409 pins over at SS and 1,245 at FF (fail): lanes' first cells behind the top's broadcast nets, up to 1,680 ps; 2 at the top, up to 349.5 ps | 36's layout, 07dfe75's `scripts/flat_timing.py` |
+| Slew against Liberty's limit on both levels' cells, flat | no pin over 320 ps | 1,409 pins over at SS and 1,245 at FF (fail): lanes' first cells behind the top's broadcast nets, up to 1,680 ps; 2 at the top, up to 349.5 ps | 37 (`scripts/flat_timing.py` of 07dfe75 on run 36's layout; the same in run 37's `make signoff`) |
 | Window interval | at most 4,150 cycles | 4,145 | 36 (`signoff` bench) |
 | Turnaround, last sample to next pass | at most 54 cycles | 50 | 36 (`signoff` bench) |
 | Add-compare-select | one cycle | one cycle (`rtl/rpo_acs.sv`) | by construction |
@@ -76,7 +76,7 @@ The specification's targets and the measured results are listed below.
 | Top clock after global routing (SS) | | sinks 477.6 to 637.0 ps before padding, 588.9 to 647.9 ps after; setup -102.8 ps, hold -22.4 ps SS and -77.5 ps FF after four repair passes and a full route; detailed route setup -67.1 ps, hold -32.2 ps SS, 0 markers in 17.3 min | 34 (flow) |
 | Top ECO stage (flow's extraction) | | three routed rounds on run 34's route: 13 clock buffers, 20 slow-net cuts, lane pads, 159 hold buffers, 604 nets routed again, 32 threshold-voltage swaps; setup -67.8 to +6.1 ps SS, hold -50.4 to +5.0 ps FF, 367 to 56 pins over slew or capacitance, 0 router markers | 35 (flow) |
 | Top tuning stage (flow's extraction) | | on run 35's ECO checkpoint: 4 chains of 7 BUFx4 for late port registers, 67 buffers on 35 slow nets, then 2 buffers, 4 swaps and 31 hold buffers, then 2 repeaters moved off the router's markers; setup +6.1 to +14.7 ps SS, hold +5.0 to +3.0 ps FF, 57 to 0 pins over slew or capacitance, 4 to 0 router markers, 51 minutes | 36 (flow) |
-| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 42.8 ps SS, 37.4 ps FF; top clk 166.5 ps SS, 155.7 ps FF, insertion 593.3 to 759.8 ps SS, pclk 98.8 ps SS (both fail); the lanes within -20.7 to +15.7 ps of the top's mean (pass) | 23, 36 (`check_clock_tree.tcl`) |
+| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 42.8 ps SS, 37.4 ps FF; top clk 166.5 ps SS, 155.7 ps FF, insertion 593.3 to 759.8 ps SS, pclk 98.8 ps SS (both fail); the lanes within -20.7 to +15.7 ps of the top's mean (pass) | 23, 36; lane at SS from 37's `make signoff` on run 23's layout (`check_clock_tree.tcl`) |
 | Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.904, M3 1.155, M4 0.946, M6 0.767, M7 0.976; 48.4%, 55.5%, 70.5% against the extraction after the ECO and tuning rounds (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm) | 23, 36 (`correlation.py`) |
 | Scan shift through every chain | every chain | lane 4 of 4 (9 of 9 checks), top 40 of 40 | 23, 35 (`check_scan_shift.py`) |
 | No control output unknown after reset (Icarus) | every output | 13 of 13 at both levels | CI at 5229b44 |
