@@ -140,15 +140,29 @@ if {!$repair_session} {
     $pass $pass_setup $pass_hold $pass_electrical]
   if {$pass <= $repair_passes &&
       !($pass > 1 && $pass_setup >= 0.0 && $pass_hold >= 0.0 && $pass_electrical == 0)} {
-    global_route -start_incremental
-    repair_electrical -slew_margin $electrical_margin -cap_margin $electrical_margin
-    repair_timing -setup -setup_margin $setup_margin_grt_ps
-    repair_hold $hold_margin_grt_ps
+    # The incremental router can stop a pass with GRT-0228, an edge whose
+    # usage wrapped round to 65535 (run 38, second pass, in repair_timing's
+    # first move). Such a pass is dropped, and the stage ends on the routes
+    # of the pass before, whose checkpoint is still on disk.
+    if {[catch {
+      global_route -start_incremental
+      repair_electrical -slew_margin $electrical_margin -cap_margin $electrical_margin
+      repair_timing -setup -setup_margin $setup_margin_grt_ps
+      repair_hold $hold_margin_grt_ps
 
-    detailed_placement
-    check_placement -verbose
-    global_connect
-    global_route -end_incremental
+      detailed_placement
+      check_placement -verbose
+      global_connect
+      global_route -end_incremental
+    } message]} {
+      if {$pass == 1 || ![string match *GRT-0228* $message]} {
+        error $message
+      }
+      puts "global route repair pass $pass dropped: $message"
+      exec env GRT_REPAIR_SESSION=[expr {$repair_passes + 1}] openroad -exit -no_init -no_splash -threads $::env(THREADS) \
+        [info script] >@ stdout 2>@ stderr
+      exit
+    }
 
     # The incremental route of a session that read its routes from the
     # checkpoint knows only the nets that it routes itself. In run 33 the
