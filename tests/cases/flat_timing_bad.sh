@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# flat_timing_bad.sh : flat timing must fail on missing parasitics
+# flat_timing_bad.sh : flat timing must fail on faulty parasitics
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -75,6 +75,29 @@ for mode in func shift; do
 done
 run_case one_net_lane_spef "${lanes[@]}" -- \
   "$@" --lane-spef "$work/one_net_lane.spef" --out "$work/one_net_lane_spef"
+
+# Top SPEF with every capacitance 30 times larger, so that the top's nets
+# bring slews over Liberty's limit to the pins they drive
+top_spef=build/cerise_rpo/6_final.spef
+for ((index = 0; index + 1 < ${#arguments[@]}; index++)); do
+  if [ "${arguments[$index]}" = --top-spef ]; then
+    top_spef=${arguments[$((index + 1))]}
+  fi
+done
+awk '
+  /^\*D_NET/ { $3 = $3 * 30; print; next }
+  /^\*CAP/   { in_cap = 1; print; next }
+  /^\*(RES|END)/ { in_cap = 0 }
+  in_cap && NF >= 3 { $NF = $NF * 30 }
+  { print }
+' "$top_spef" > "$work/heavy_top.spef"
+if ! grep -q '^\*CAP' "$work/heavy_top.spef"; then
+  echo "no capacitance found in $top_spef"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+run_case heavy_top_spef "func SS: [0-9]+ pins over Liberty's slew limit" -- \
+  "$@" --top-spef "$work/heavy_top.spef" --out "$work/heavy_top_spef"
 
 if [ "$failures" -eq 0 ]; then
   echo "1 passed, 0 failed"
