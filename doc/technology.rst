@@ -199,7 +199,11 @@ stage keeps only the coupling allowance. The hold margin is 10 ps
 (``hold_margin_ps``), because hold inside a block reads up to 6 ps worse in
 flat timing than in the block alone. The hold round after global routing keeps
 20 ps (``hold_margin_grt_ps``), because extraction read the lane's SRAM
-address paths 15 ps below the global-route estimate at FF.
+address paths 15 ps below the global-route estimate at FF. The top repairs
+at global routing in passes, each in a session of its own on the last
+pass's routes. A pass that the incremental router stops with GRT-0228 (an
+edge's usage read as 65535, run 38) is dropped, and the stage ends on the
+routes of the pass before.
 
 Hold repair takes the longest delay cell it is offered. With HB3xp67 and
 HB4xp67 in the list, a 4 ps miss at a lane input got 227 ps of buffers at
@@ -226,24 +230,23 @@ each extraction as the ECO stage's rounds do, and a marker round moves the
 stage's repeaters on nets named in the router's last markers to their sinks
 (``flow/settings/cerise_rpo_tune.tcl``, run 36).
 
-The lanes' Liberty views, written by ``write_timing_model``, give the lanes'
-input pins no slew limit and time each input by one number, whatever the
-slew there. Neither the resizer nor sign-off's electrical check therefore
-sees the slew that a net of the top brings to a lane's pin, and the top's
-timing does not see what that slew does to the lane's first cell. On run 36
-the broadcast nets from the replay and search units into all eight lanes
-(one driver in the spine, pins up to 280 um away, routed largely on M6 and
-M7 over the lanes because the spine's tracks were taken) brought up to
-1.65 ns to the far lanes at SS. Flat timing, which reads both levels' cells
-and since 07dfe75 counts the pins over Liberty's slew and capacitance
-limits, finds 1,409 pins over the 320 ps limit at SS and a setup miss of
-127.7 ps there (``runs/37_lane_inputs.rst``). Repeater chains for these
-nets in the tuning stage were tried in run 37 and taken out again: the
-2,139 nets of its first round did not route incrementally in 72 minutes,
-routed otherwise they left the router on 1,580 markers in the second
-round, and the third round crashed. The limit belongs in the lanes' views
-or the top's constraints, with the chains planned at placement; that
-rebuilds the top from its floorplan and is not done.
+The lanes' Liberty views are written by ``write_timing_model``, which gives
+each input one setup and one hold value taken at the slew that the session's
+inputs have. On run 36 the broadcast nets from the replay and search units
+into all eight lanes (one driver in the spine, pins up to 280 um away, routed
+largely on M6 and M7 over the lanes because the spine's tracks were taken)
+brought up to 1.65 ns to the far lanes at SS, where the views then had no
+limit. Flat timing found 1,409 pins over the 320 ps limit at SS and a setup
+miss of 127.7 ps (``runs/37_lane_inputs.rst``). Since 61fa37c the abstract
+times the lane at input slews of 0, 50, 100, 200 and 320 ps in one session a
+corner and merges the five models into tables of setup and hold over the
+constrained pin's slew, and every data input carries the kit's limit of 320
+ps. The top's resizer therefore buffers the broadcast nets from placement
+on, and sign-off's electrical check judges the slew at the lanes' pins. A
+slower input raises the setup value by 72 to 83 ps from 0 to 320 ps at SS
+and lowers the hold value by as much, so a scalar at either end would be
+wrong for one of the two checks. The merge stops if the models differ
+anywhere but in a constraint's value.
 
 The clock tree is built from BUFx4 to BUFx16f in LVT with wires estimated on
 M5 in the lane and M7 at the top. The SRAMs' clock pins are taken off the
@@ -439,5 +442,9 @@ that hash changes, so a new checkout over an old build folder redoes only
 what changed, and an unchanged checkpoint stops the chain.
 
 The abstract is taken from ``ABSTRACT_FROM`` (``6_final`` by default) and
-read with the SPEF of that checkpoint. The lane's SDC leaves out its drivers when ``sdc_views`` is set, so
-that the timing views do not count the clock port's driver into every arc.
+read with the SPEF of that checkpoint. The abstract session ignores the
+SDC's ``set_driving_cell``, so that the timing views do not count the clock
+port's driver into every arc, and sets each data input's slew itself. The
+lane's SDC also leaves out its drivers when ``sdc_views`` is set, a branch
+that no session of the flow takes since the abstract skips the command
+instead.

@@ -579,6 +579,46 @@ commit, which holds the same sources.
      - 
      - 0
      - 211,007 over both levels
+   * - 38
+     - 61fa37c
+     - rpo_lane
+     - rebuilt from RTL in a clean clone with the views over input slew; checkpoints, DEF, GDS and LEF byte-identical to run 23's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 38
+     - 61fa37c
+     - cerise_rpo
+     - placement on the lane views over input slew (1,229 buffers on 417 nets)
+     - +71.6
+     - 0.0
+     - 
+     - 
+     - 
+     - 13,178
+   * - 38
+     - d05f8e5 (tree)
+     - cerise_rpo
+     - global route, one repair pass (the second stopped on GRT-0228 and was dropped)
+     - -70.0
+     - -985.8
+     - SS -140.6, FF -122.2
+     - 0
+     - 
+     - 
+   * - 38
+     - d05f8e5 (tree)
+     - cerise_rpo
+     - detailed route, stopped in its 26th iteration (from 0) after 2 h 31 min; markers after the 25th (239 after the 24th)
+     - 
+     - 
+     - 
+     - 
+     - 1,482
+     - 
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
@@ -637,6 +677,9 @@ Records:
   bring to the lanes' inputs, which neither the lanes' views nor sign-off
   limit, flat timing's slew count, repeater chains for it in the tuning
   stage (taken out again), and ``make signoff`` in a clean clone.
+* ``38_lane_view_slew.rst``: run 38, the lanes' views timed over input
+  slew with the kit's limit on their inputs, the lane rebuilt byte for
+  byte, and the top rebuilt from its placement to its detailed route.
 
 A fourth clean CI run, at 8dd7550, passed all 12 steps in about 12 minutes,
 with coverage added to the function steps, a fifth, at af4ddb7, passed
@@ -667,3 +710,5 @@ in about 11 minutes.
 A twenty-first, at 3c17376 (run 35's records), passed all 12 steps.
 A twenty-second, at 3bf043c (the tuning stage and run 36's records), passed
 all 12 steps in about 14 minutes, beside a sign-off run.
+A twenty-third, at a482fb6 (the lane views over input slew and the global
+route's GRT-0228 fallback), passed all 12 steps in about 13 minutes.

@@ -11,43 +11,42 @@ and OpenROAD Tcl flow, as eight hardened lanes (`rpo_lane`) and a top level
 
 <img src="runs/img/cerise_rpo_final_run36.png" width="560" alt="cerise_rpo finished in run 36: eight lanes in two rows around the spine, M7 over them">
 
-Both levels have SIGNOFF PASS from the machine's `signoff` command. The
-lane (`rpo_lane`): its sign-off run 23 gave SIGNOFF PASS, rebuilds at
-28db357, ebb6899 and 78e0030 gave the same DEF, LEF, Liberty views and
-SPEF, its ECO stage at 8638364 rebuilt the same `7_eco.odb` byte for byte,
-and its sign-off on the GDS written without header dates (run 36, working
-tree of 7bdc6c7) gave SIGNOFF PASS with 28 checks passed. Rebuilt from RTL
-in a clean clone of 3bf043c, the lane's checkpoints, DEF, GDS, LEF and
-Liberty views came out byte-identical to the ones signed off. The top
-(`cerise_rpo`) has a finished layout from run 36: run 35's design up to
-its ECO stage (run 34's route plus the ECO stage of 8638364), then the
-tuning stage of 7bdc6c7, which puts repeater chains on slow nets, hangs
-four late port registers behind clock-buffer chains from their gate,
-repairs on the extraction and moves two repeaters off the router's last
-markers. Its whole sign-off, the lock compared and run with `--record`,
-gave **SIGNOFF PASS cerise_rpo with 29 checks passed** (record not
-applicable: its figures were written by that run), and a second run at
-3bf043c without `--record` gave SIGNOFF PASS with 30, `record` compared:
-setup +14.7 ps at SS,
-hold +3.0 ps at FF, no pin over slew or capacitance, clk port skew 46.6 ps
-at SS against 58.8, 0 router and DRC violations. The project's own
-clock-tree, correlation and flat-timing checks still fail (listed below).
-Flat timing shows what sign-off cannot: the top's broadcast nets into the
-lanes bring up to 1.65 ns of slew to the lanes' input pins at SS, where the
-lanes' Liberty views and the top's constraints set no limit, and the paths
-through them miss setup by 127.7 ps when both levels' cells are timed
-(run 37's analysis of run 36's layout). Repeater chains for those nets in
-the tuning stage were tried in run 37 and taken out again, since the
-layout they gave did not route clean. So the top's SIGNOFF PASS holds
-against the sign-off's checks, but the design does not meet its 850 MHz
-target at SS once the lanes' first cells are timed flat.
-A `make signoff` in a clean clone, in two calls (34338e3, then b8501b5
-for the tuning stage onwards), rebuilt both levels byte for byte and gave
-SIGNOFF PASS at both (run 37).
-RTL freeze is declared at 0610f43. Each figure names the run that made it,
-and `runs/README.rst` gives each run's commit. The figures of this README
-come from the commits 3bf043c and earlier, and run 37's from 07dfe75 to
-b8501b5.
+The lane (`rpo_lane`) has SIGNOFF PASS from the machine's `signoff`
+command: its sign-off run 23 gave SIGNOFF PASS, rebuilds at 28db357,
+ebb6899 and 78e0030 gave the same DEF, LEF, Liberty views and SPEF, and
+its sign-off on the GDS written without header dates (run 36, working tree
+of 7bdc6c7) gave SIGNOFF PASS with 28 checks passed. Rebuilt from RTL in a
+clean clone of 61fa37c (run 38), its checkpoints, DEF, GDS and LEF came
+out byte-identical to the ones signed off.
+
+The top (`cerise_rpo`) is open at the head. Its last finished layout, run
+36, gave **SIGNOFF PASS cerise_rpo with 29 checks passed** (lock compared,
+`--record`; a second run at 3bf043c without `--record` gave 30), with setup
++14.7 ps at SS, hold +3.0 ps at FF, no pin over slew or capacitance and 0
+router and DRC violations. That pass was judged on the lanes' earlier
+Liberty views, which timed each lane input by one number taken at zero slew
+and set no slew limit there. Flat timing read what sign-off could not: the
+top's broadcast nets brought up to 1.65 ns to the lanes' far pins, and the
+paths through them missed setup by 127.7 ps at SS once both levels' cells
+were timed (run 37). Since 61fa37c the lanes' views time setup and hold
+over the input's slew and carry the kit's 320 ps limit on every data input
+(run 38), so the top's resizer and sign-off's electrical check now see
+those pins. On the new views the top's flow rebuilds from its placement.
+Run 38 did that: the placement's repair put 1,229 buffers on 417 nets
+(run 36: 636 on 321), global routing ended at setup -70.0 ps, hold
+-140.6 ps at SS and -122.2 ps at FF with no overflow, and the detailed
+route converged slowly on one dense spot of the spine (x 155 to 185 um,
+among the replay unit's bus registers), where the new buffers and clock
+pads raised the cells' area from 257.5 to 300.5 um2 of 420. The route
+was stopped in its 26th iteration (the router counts from 0) after 2
+hours 31 minutes: its markers fell from 14,320 to 239 and rose again to
+1,482, where run 36's route reached none in its 6th. The top's ECO and tuning stages and its sign-off have not run on that layout,
+so the head's flow has no signed-off top yet, and run 36's SIGNOFF PASS is
+that of the flow up to 3bf043c. RTL freeze is declared at 0610f43. Each
+figure names the run that made it, and `runs/README.rst` gives each run's
+commit. The figures of this README come from the commits 3bf043c and
+earlier, run 37's from 07dfe75 to b8501b5 and run 38's from 61fa37c to
+a482fb6.
 
 ## Targets and results
 
@@ -76,6 +75,7 @@ The specification's targets and the measured results are listed below.
 | Top clock after global routing (SS) | | sinks 477.6 to 637.0 ps before padding, 588.9 to 647.9 ps after; setup -102.8 ps, hold -22.4 ps SS and -77.5 ps FF after four repair passes and a full route; detailed route setup -67.1 ps, hold -32.2 ps SS, 0 markers in 17.3 min | 34 (flow) |
 | Top ECO stage (flow's extraction) | | three routed rounds on run 34's route: 13 clock buffers, 20 slow-net cuts, lane pads, 159 hold buffers, 604 nets routed again, 32 threshold-voltage swaps; setup -67.8 to +6.1 ps SS, hold -50.4 to +5.0 ps FF, 367 to 56 pins over slew or capacitance, 0 router markers | 35 (flow) |
 | Top tuning stage (flow's extraction) | | on run 35's ECO checkpoint: 4 chains of 7 BUFx4 for late port registers, 67 buffers on 35 slow nets, then 2 buffers, 4 swaps and 31 hold buffers, then 2 repeaters moved off the router's markers; setup +6.1 to +14.7 ps SS, hold +5.0 to +3.0 ps FF, 57 to 0 pins over slew or capacitance, 4 to 0 router markers, 51 minutes | 36 (flow) |
+| Top on the lane views over input slew (flow) | | placement: 1,229 buffers on 417 nets, setup +71.6 ps; global route: setup -299.6 ps before repair, -70.0 ps after one pass (the second stopped on GRT-0228), hold -140.6 ps SS and -122.2 ps FF, overflow 0; detailed route stopped in its 26th iteration, counted from 0 (markers 14,320 after the 0th, 1,268 after the 3rd, 239 after the 24th, 1,482 after the 25th); not finished | 38 (flow, 61fa37c to d05f8e5) |
 | Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 42.8 ps SS, 37.4 ps FF; top clk 166.5 ps SS, 155.7 ps FF, insertion 593.3 to 759.8 ps SS, pclk 98.8 ps SS (both fail); the lanes within -20.7 to +15.7 ps of the top's mean (pass) | 23, 36; lane at SS from 37's `make signoff` on run 23's layout (`check_clock_tree.tcl`) |
 | Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.904, M3 1.155, M4 0.946, M6 0.767, M7 0.976; 48.4%, 55.5%, 70.5% against the extraction after the ECO and tuning rounds (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm) | 23, 36 (`correlation.py`) |
 | Scan shift through every chain | every chain | lane 4 of 4 (9 of 9 checks), top 40 of 40 | 23, 35 (`check_scan_shift.py`) |
@@ -93,8 +93,10 @@ Closed: the specification and interface documents, the design review table,
 the reference model, the RTL of both levels, both testbenches, coverage and
 mutants, the technology set-up, the lane from RTL to a signed-off GDS
 with its LEF and Liberty views (run 23, SIGNOFF PASS; again on the GDS
-without header dates in run 36), and the top's finished layout with SIGNOFF
-PASS (run 36, 29 checks). The flow's extraction carries the kit's via
+without header dates in run 36; its views over input slew since 61fa37c).
+The top's finished layout of run 36 had SIGNOFF PASS (29 checks) on the
+lanes' earlier views; it is not what the head's flow builds, so the top is
+listed as open. The flow's extraction carries the kit's via
 resistances, and the lane's final SPEF holds the same resistance as
 sign-off's (`runs/23_via_resistance.rst`). The finish writes its GDS
 without header dates, so a rebuilt layout gives the same file, and the
@@ -102,26 +104,33 @@ top's finish stamp holds the lane's GDS.
 
 Open:
 
-* Slew at the lanes' input pins (`runs/37_lane_inputs.rst`). The lanes'
-  views, written by `write_timing_model`, carry no slew limit on their
-  inputs and time each input by one number, and the top's SDC sets no
-  `set_max_transition`, so neither the flow's repairs nor sign-off's
-  electrical check judge the slew at a lane's pin. On run 36's layout 1,393
-  lane pins on 207 broadcast nets (the replay bus, the search's point
-  step and centre, the pass threshold, the bus address; one driver in the
-  spine, a pin on every lane) read over 320 ps at SS, up to 1,652 ps; the
-  nets run mostly on M6 and M7 over the lanes, since the spine's tracks
-  are taken. Flat timing reads the setup miss of 127.7 ps that follows
-  and, since 07dfe75, counts 1,409 pins over the slew limit at SS. Run 37
-  gave the tuning stage repeater chains along the spine for these nets
-  (1,800 BUFx4 on 208 nets): the incremental global router did not finish
-  the 2,139 nets in 72 minutes, and with a plain global route the first
-  round routed to 6 markers, but the second round ended on 1,580 (mostly
-  shorts between the new chains and the replay bus) and the third crashed
-  in the resizer. Those changes were taken out (04d9af2, b8501b5). The
-  fix belongs earlier: an input slew limit in the lanes' views or the
-  top's constraints, and repeaters planned at the top's placement, which
-  rebuilds the top from its floorplan.
+* The top at the head (`runs/38_lane_view_slew.rst`). The lanes' views
+  now time each input over its slew and limit it to 320 ps (61fa37c), so
+  the top was rebuilt from its placement in run 38 and has not reached its
+  ECO stage, its tuning stage or sign-off. Three findings of run 38 stand
+  in its way:
+  * The placement's repair puts the broadcast nets' buffers next to their
+    drivers, among the replay unit's bus registers in the spine. The cells
+    there (x 155 to 185 um, y 104 to 118 um) cover 300.5 of 420 um2 after
+    global routing (run 36: 257.5), and the detailed router's markers
+    gathered there (848 of the 961 left by a scratch route of five
+    iterations lay within x 160 to 180 um and y 110 to 120 um). One bus register drives all eight lanes up to 280 um
+    away; registers copied per column, as the search's weight copies are
+    (run 26), would take the trees out of the spine, and that is an RTL
+    change that this report would give the reason for. Not made.
+  * The clock balance at global routing made the capture gate's branch
+    later instead of the early branches later (sinks 487.5 to 721.5 ps
+    before the pads, 662.7 to 833.0 ps after, target 696.9 ps). The worst
+    setup path (-70.0 ps) and the worst hold paths (-140.6 ps at SS,
+    scan-in paths into `u_search.capture_sqerr`) hang on that branch. Not
+    traced.
+  * The global router stopped the second repair pass with GRT-0228 (an
+    edge's usage read 65535); d05f8e5 drops such a pass and ends on the
+    last pass's routes. No `tool:` row is written, since sign-off is not
+    concerned; the router's fault was not reported further.
+  Flat timing fails on run 36's layout as before (setup -127.7 ps at SS,
+  1,409 pins over the slew limit); the new flat-timing case (a482fb6) has
+  not run, as it needs a layout that passes the slew count.
 * `make signoff` in a clean clone (run 37, `runs/37_lane_inputs.rst`)
   rebuilt the signed-off layouts byte for byte, but not in one call. The
   first call, at 34338e3, built the technology, both levels' synthesis,
@@ -140,7 +149,8 @@ Open:
   checks, `lock` not applicable in a clone); its clock-tree, correlation
   and flat-timing steps failed as listed here, so it exited 1
   (`runs/reports/37_make_signoff.txt`). No single call has yet run the
-  current flow from RTL to sign-off.
+  current flow from RTL to sign-off, and at the head the flow rebuilds the
+  top from its placement on the new lane views (run 38).
 * Margins at sign-off are small: hold +3.0 ps at FF, slew 0.3142 ns at SS
   against 0.32, clock-pin slew 52.9 ps at TT against 60. The tuning stage's
   registers at ports (58, found from timing paths) are not sign-off's 163,
@@ -237,8 +247,10 @@ Open:
   global-routing stage.
 * Flat timing reads -127.7 ps of setup at SS where sign-off on the lanes'
   Liberty views reads +14.7 ps (run 36; run 35: -118.4 against +6.1 ps),
-  on paths from the replay bus into the lanes' hold buffers; the
-  difference was not traced. Flat hold at FF reads -5.0 ps on a path from
+  on paths from the replay bus into the lanes' hold buffers. Run 37 traced
+  the difference to the slew at the lanes' pins, which the scalar views
+  could not see; the views of 61fa37c time it (run 38), and flat timing
+  has not run on a top built on them. Flat hold at FF reads -5.0 ps on a path from
   lane 4 into `u_search.capture_sqerr[86]`, where sign-off reads +3.0 ps;
   the tuning stage's hold target (2 ps) leaves no room for the 4 to 6 ps by
   which flat timing reads hold through a block worse.
