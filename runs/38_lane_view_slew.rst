@@ -55,6 +55,13 @@ better than flat timing's -127.7 ps; within the limit the table holds.
 The top's resizer now buffers these nets from placement on, and sign-off's
 electrical check reads the lanes' limits.
 
+The merge's two stops were seen to fail once in a scratch ``tclsh``
+session on the procedure alone: the view at zero slew against a copy of the
+view at 320 ps with one pin's capacitance changed stopped at that line
+("differ outside a scalar value"), and against a copy with the clock pin's
+``min_clock_tree_path`` value changed stopped there ("not a constraint").
+The two unchanged views merged into 848 tables.
+
 2  Changes
 ==========
 
@@ -73,8 +80,7 @@ electrical check reads the lanes' limits.
        (d05f8e5).
    * - ``tests/cases/flat_timing_bad.sh``
      - A new case: the top's SPEF with every capacitance 30 times larger
-       must fail on pins over Liberty's slew limit (a482fb6). Not yet run,
-       see section 6.
+       must fail on pins over Liberty's slew limit (a482fb6); see section 6.
 
 3  The lane
 ===========
@@ -199,8 +205,12 @@ none.
 * The clock input's slew is still taken as zero in the views. What the
   top's tree brings to a lane's clock pin (57 ps at SS on lane 4 at global
   routing) moves the lane's insertion, and the views do not follow it.
-* The new flat-timing case (a482fb6) has not run: run 36's layout already
-  fails the slew count, and no layout of run 38 was finished.
+* The new flat-timing case (a482fb6) ran with the other two cases of
+  ``tests/cases/flat_timing_bad.sh`` on run 36's layout (1 passed, 0
+  failed): with the heavy SPEF the check failed with 39,595 pins over the
+  slew limit at SS in the func mode. Run 36's layout already fails the
+  count (1,409 pins), so the case has not yet been run against a layout
+  that passes it.
 * 61fa37c's message gives 1,398 pins; that was the line count of
   ``report_check_types`` with its header lines. The count is 1,393, as
   section 1 gives.

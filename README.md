@@ -129,8 +129,10 @@ Open:
     last pass's routes. No `tool:` row is written, since sign-off is not
     concerned; the router's fault was not reported further.
   Flat timing fails on run 36's layout as before (setup -127.7 ps at SS,
-  1,409 pins over the slew limit); the new flat-timing case (a482fb6) has
-  not run, as it needs a layout that passes the slew count.
+  1,409 pins over the slew limit). The new flat-timing case (a482fb6) ran
+  on run 36's layout and was rejected as it should be (39,595 pins over at
+  SS in the func mode), but that layout already fails the count, so the
+  case shows its worth only on a layout that passes it.
 * `make signoff` in a clean clone (run 37, `runs/37_lane_inputs.rst`)
   rebuilt the signed-off layouts byte for byte, but not in one call. The
   first call, at 34338e3, built the technology, both levels' synthesis,
