@@ -114,12 +114,14 @@ Open:
     there (x 155 to 185 um, y 104 to 118 um) cover 300.5 of 420 um2 after
     global routing (run 36: 257.5), and the detailed router's markers
     gathered there (848 of the 961 left by a scratch route of five
-    iterations lay within x 160 to 180 um and y 110 to 120 um). One bus register drives all eight lanes up to 280 um
-    away; registers copied per column, as the search's weight copies are
+    iterations lay within x 160 to 180 um and y 110 to 120 um). One bus
+    register drives all eight lanes up to 280 um away; registers copied per column, as the search's weight copies are
     (run 26), would take the trees out of the spine, and that is an RTL
     change that this report would give the reason for. Not made.
-  * The clock balance at global routing made the capture gate's branch
-    later instead of the early branches later (sinks 487.5 to 721.5 ps
+    Spreading the new buffers again by an incremental global placement
+    was tried in a scratch clone and diverged (GPL-0305).
+  * The clock balance at global routing, while padding the early
+    branches, made the latest ones later, on the capture gate's branch (sinks 487.5 to 721.5 ps
     before the pads, 662.7 to 833.0 ps after, target 696.9 ps). The worst
     setup path (-70.0 ps) and the worst hold paths (-140.6 ps at SS,
     scan-in paths into `u_search.capture_sqerr`) hang on that branch. Not
@@ -127,7 +129,8 @@ Open:
   * The global router stopped the second repair pass with GRT-0228 (an
     edge's usage read 65535); d05f8e5 drops such a pass and ends on the
     last pass's routes. No `tool:` row is written, since sign-off is not
-    concerned; the router's fault was not reported further.
+    concerned.
+
   Flat timing fails on run 36's layout as before (setup -127.7 ps at SS,
   1,409 pins over the slew limit). The new flat-timing case (a482fb6) ran
   on run 36's layout and was rejected as it should be (39,595 pins over at
