@@ -712,3 +712,5 @@ A twenty-second, at 3bf043c (the tuning stage and run 36's records), passed
 all 12 steps in about 14 minutes, beside a sign-off run.
 A twenty-third, at a482fb6 (the lane views over input slew and the global
 route's GRT-0228 fallback), passed all 12 steps in about 13 minutes.
+A twenty-fourth, at 705472f (run 38's records), passed all 12 steps in about
+14 minutes.
