@@ -216,3 +216,9 @@ none.
   section 1 gives.
 * The lane's sign-off was not run again on its rebuilt GDS, which is
   byte-identical to the one signed off.
+* ``6_grt.tcl`` now starts a measuring session in two places with the
+  same ``exec`` line, and the session after a dropped pass calls itself
+  pass 5. Folding them together would rerun the stage (20 minutes).
+* ``abstract.tcl`` holds the characterization slews and the 320 ps limit
+  itself rather than in the level's settings, where moving them would
+  rebuild both levels.

@@ -50,14 +50,18 @@ run_case() {
 run_case missing_spef 'input top SPEF: ' -- \
   "$@" --top-spef "$work/missing.spef" --out "$work/missing_spef"
 
-# Lane SPEF cut after its first net, so that it annotates almost nothing
+# The faulty SPEFs below start from the ones that the arguments name
 lane_spef=build/rpo_lane/6_final.spef
+top_spef=build/cerise_rpo/6_final.spef
 arguments=("$@")
 for ((index = 0; index + 1 < ${#arguments[@]}; index++)); do
-  if [ "${arguments[$index]}" = --lane-spef ]; then
-    lane_spef=${arguments[$((index + 1))]}
-  fi
+  case "${arguments[$index]}" in
+    --lane-spef) lane_spef=${arguments[$((index + 1))]} ;;
+    --top-spef)  top_spef=${arguments[$((index + 1))]} ;;
+  esac
 done
+
+# Lane SPEF cut after its first net, so that it annotates almost nothing
 awk '{ print } /^\*END/ { exit }' "$lane_spef" > "$work/one_net_lane.spef"
 if ! grep -q '^\*D_NET' "$work/one_net_lane.spef"; then
   echo "no net found in $lane_spef"
@@ -78,12 +82,6 @@ run_case one_net_lane_spef "${lanes[@]}" -- \
 
 # Top SPEF with every capacitance 30 times larger, so that the top's nets
 # bring slews over Liberty's limit to the pins they drive
-top_spef=build/cerise_rpo/6_final.spef
-for ((index = 0; index + 1 < ${#arguments[@]}; index++)); do
-  if [ "${arguments[$index]}" = --top-spef ]; then
-    top_spef=${arguments[$((index + 1))]}
-  fi
-done
 awk '
   /^\*D_NET/ { $3 = $3 * 30; print; next }
   /^\*CAP/   { in_cap = 1; print; next }
