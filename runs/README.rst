@@ -714,3 +714,4 @@ A twenty-third, at a482fb6 (the lane views over input slew and the global
 route's GRT-0228 fallback), passed all 12 steps in about 13 minutes.
 A twenty-fourth, at 705472f (run 38's records), passed all 12 steps in about
 14 minutes.
+A twenty-fifth, at b5143e6, passed all 12 steps.
