@@ -139,7 +139,7 @@ set pdn_macro_grids {
 set port_buffers             1
 set port_buffer_held_inputs  {test_mode}
 
-set place_density    0.60
+set place_density    0.40
 set place_padding    0
 set place_wns_target -59.0
 set slvt_pattern     *_ASAP7_75t_SL
