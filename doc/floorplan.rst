@@ -227,7 +227,36 @@ scripts/write_power_sources.tcl reads the M9 straps of the top's grid and
 writes the feed points as ``power.sources`` at the end of the top's sign-off
 configuration. It stops if a pad has no strap of its net under it.
 
-4.4 Scan
+4.4 Placement density
+---------------------
+
+The top's cells cover about 12% of its free rows, but the placer draws them
+together towards the lanes' pins in the spine, whose rows are 10.8 um high
+(40 rows) once the lane halos are taken off. Repair after placement and at
+global routing then adds about a third to their area, in the same place,
+so the placer's target density must leave room for it. The figures below
+are those of run 39's placement at the target of 0.40 (``place_density``);
+the densest stretch is the 30 um of spine at x 155 to 185 um, which holds
+324 um2 of rows.
+
+.. table:: Top placement density
+
+   ==================================================  ==========  ==========
+   Quantity                                            Value       Unit
+   ==================================================  ==========  ==========
+   Free rows (the placer's count)                      17,378.6    um2
+   Cell area after placement                           2,092.6     um2
+   Cell area after global routing                      2,775.5     um2
+   Densest stretch after global routing, target 0.60   300.5       um2 (93%)
+   Densest stretch after global routing, target 0.45   265.2       um2 (82%)
+   Densest stretch after global routing, target 0.40   227.2       um2 (70%)
+   ==================================================  ==========  ==========
+
+At 0.60 (run 38) the detailed router did not converge in that stretch, and
+at 0.40 it reached no violation in its eighth iteration. At 0.40 the cells
+fill the whole length of the spine, and some stand in the channels' ends.
+
+4.5 Scan
 --------
 
 Chains 0 to 31 pass through the lanes as the RTL connects them. The top's own

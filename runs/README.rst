@@ -619,6 +619,36 @@ commit, which holds the same sources.
      - 
      - 1,482
      - 
+   * - 39
+     - eda0073 (scratch clone)
+     - cerise_rpo
+     - placement at a target density of 0.40, from synthesis (netlist byte-identical to run 38's)
+     - +69.9
+     - 0.0
+     - 
+     - 
+     - 
+     - 13,389
+   * - 39
+     - eda0073 (scratch clone)
+     - cerise_rpo
+     - global route, one repair pass (the second stopped on GRT-0228 and was dropped)
+     - -112.6
+     - -2,191.1
+     - SS -115.4, FF -100.9
+     - 0
+     - 
+     - 
+   * - 39
+     - eda0073 (scratch clone)
+     - cerise_rpo
+     - detailed route, 0 markers after its 8th iteration (from 0), 16.5 min
+     - -137.9
+     - -3,767.9
+     - SS -110.1
+     - 
+     - 0
+     - 
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
@@ -680,6 +710,8 @@ Records:
 * ``38_lane_view_slew.rst``: run 38, the lanes' views timed over input
   slew with the kit's limit on their inputs, the lane rebuilt byte for
   byte, and the top rebuilt from its placement to its detailed route.
+* ``39_top_density.rst``: run 39, the top placed at a target density of
+  0.40, whose detailed route converged again.
 
 A fourth clean CI run, at 8dd7550, passed all 12 steps in about 12 minutes,
 with coverage added to the function steps, a fifth, at af4ddb7, passed
@@ -715,3 +747,5 @@ route's GRT-0228 fallback), passed all 12 steps in about 13 minutes.
 A twenty-fourth, at 705472f (run 38's records), passed all 12 steps in about
 14 minutes.
 A twenty-fifth, at b5143e6, passed all 12 steps.
+A twenty-sixth, at eda0073 (the top's placement density), passed all 12
+steps in about 12 minutes.
