@@ -86,6 +86,13 @@ byte-identical to run 38's.
      - not run
      - 13,802, 1,059, 690, 86; 0 after iteration 7, 16.5 min
 
+.. image:: img/cerise_rpo_cts_run39.png
+   :width: 560
+   :alt: cerise_rpo after the clock tree in run 39: the cells along the whole spine and in the channels' ends
+
+The picture is run 39's clock-tree stage's, drawn by the stage itself; run
+38's (``img/cerise_rpo_cts_run38.png``) left both ends of the spine empty.
+
 The area in the stretch is the cells' own area over the rows of x 155 to
 185 um, y 104 to 118 um, counted in a scratch ``openroad`` session on each
 ``6_grt.odb`` (cells by origin).
