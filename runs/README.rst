@@ -649,6 +649,36 @@ commit, which holds the same sources.
      - 
      - 0
      - 
+   * - 39
+     - eda0073 (scratch clone)
+     - cerise_rpo
+     - ECO stage, three rounds and threshold-voltage swaps (1,504 hold buffers, 3,348 nets routed again), 1 h 34 min
+     - -157.1
+     - -194.1
+     - SS +11.8, FF +3.5
+     - 
+     - 3
+     - 
+   * - 39
+     - eda0073 (scratch clone)
+     - cerise_rpo
+     - tuning stage, three rounds, 42 min
+     - -57.6
+     - -192.1
+     - SS +10.6, FF +5.0
+     - 
+     - 1
+     - 
+   * - 39
+     - eda0073 (main checkout at 5ea3e73)
+     - cerise_rpo
+     - ``signoff``: SIGNOFF FAIL, 26 passed; failed slack, electrical (23 lane pins over slew), routing (one M3 spacing), record
+     - -55.7
+     - -186.5
+     - FF +5.0
+     - 
+     - 1
+     - 
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was

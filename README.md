@@ -32,21 +32,27 @@ were timed (run 37). Since 61fa37c the lanes' views time setup and hold
 over the input's slew and carry the kit's 320 ps limit on every data input
 (run 38), so the top's resizer and sign-off's electrical check now see
 those pins. On the new views the top's flow rebuilds from its placement.
-Run 38 did that: the placement's repair put 1,229 buffers on 417 nets
-(run 36: 636 on 321), global routing ended at setup -70.0 ps, hold
--140.6 ps at SS and -122.2 ps at FF with no overflow, and the detailed
-route converged slowly on one dense spot of the spine (x 155 to 185 um,
-among the replay unit's bus registers), where the new buffers and clock
-pads raised the cells' area from 257.5 to 300.5 um2 of 420. The route
-was stopped in its 26th iteration (the router counts from 0) after 2
-hours 31 minutes: its markers fell from 14,320 to 239 and rose again to
-1,482, where run 36's route reached none in its 6th. The top's ECO and tuning stages and its sign-off have not run on that layout,
-so the head's flow has no signed-off top yet, and run 36's SIGNOFF PASS is
-that of the flow up to 3bf043c. RTL freeze is declared at 0610f43. Each
+Run 38 did that, and its detailed route did not converge in the spine,
+whose densest 30 um the cells covered to 93% of the rows after global
+routing. Run 39 placed the top at a target density of 0.40 instead of
+0.60 (eda0073): that stretch ended global routing at 70%, and the route
+reached 0 markers in 16.5 minutes. Its ECO and tuning stages then ended
+at setup -57.6 ps at SS (a sample input into the frontend, a scan input
+across the die into lane 4, and the frontend's fill counter into the
+replay unit's bus registers), hold +5.0 ps at FF, 23 lane pins over the slew limit and one
+router marker, and the finish read setup -55.7 ps. Sign-off of that
+layout gave SIGNOFF FAIL cerise_rpo with 26 checks passed, on slack
+(setup -55.7 ps at SS, 8 endpoints), electrical (23 lane pins over 320
+ps at SS, up to 421.8 ps), routing (one M3 spacing) and record (the new
+layout's area, slack and wire length against run 36's row). Flat timing
+of it read setup -91.2 ps at SS, hold -0.7 ps at FF and 45 pins over the
+slew limit at SS, where run 36's read 1,409. The head's flow has
+therefore no signed-off top yet, and run 36's SIGNOFF PASS is that of the
+flow up to 3bf043c. RTL freeze is declared at 0610f43. Each
 figure names the run that made it, and `runs/README.rst` gives each run's
 commit. The figures of this README come from the commits 3bf043c and
-earlier, run 37's from 07dfe75 to b8501b5 and run 38's from 61fa37c to
-a482fb6.
+earlier, run 37's from 07dfe75 to b8501b5, run 38's from 61fa37c to
+a482fb6 and run 39's from eda0073.
 
 ## Targets and results
 
@@ -57,8 +63,8 @@ The specification's targets and the measured results are listed below.
 | Core clock, lane setup at SS with 5% OCV, extracted | 850 MHz (1,176 ps) | lane +7.1 ps (func), +6,620.6 ps (shift) | 23 (`signoff`) |
 | Lane hold, extracted, both modes | no violation | +43.8 ps SS, +26.3 ps TT, +6.3 ps FF | 23 (`signoff`) |
 | Top setup and hold, both modes, SS and FF, extracted | no violation | setup +14.7 ps SS, +105.1 ps TT, +154.3 ps FF (func; shift +744.6 ps SS); hold +17.6 ps SS, +12.2 ps TT, +3.0 ps FF (both modes); run 35: setup +6.1 ps, hold +5.0 ps FF | 36 (`signoff`) |
-| Flat timing across the hierarchy | no violation | func: setup -127.7 ps SS and hold -5.0 ps FF (both fail), hold +9.8 ps SS; shift: hold +30.2 ps SS, +7.1 ps FF (run 35: func setup -118.4 ps, hold +2.4 ps FF) | 36 (`scripts/flat_timing.py`) |
-| Slew against Liberty's limit on both levels' cells, flat | no pin over 320 ps | 1,409 pins over at SS and 1,245 at FF (fail): lanes' first cells behind the top's broadcast nets, up to 1,680 ps; 2 at the top, up to 349.5 ps | 37 (`scripts/flat_timing.py` of 07dfe75 on run 36's layout; the same in run 37's `make signoff`) |
+| Flat timing across the hierarchy | no violation | func: setup -127.7 ps SS and hold -5.0 ps FF (both fail), hold +9.8 ps SS; shift: hold +30.2 ps SS, +7.1 ps FF (run 35: func setup -118.4 ps, hold +2.4 ps FF); run 39's unsigned layout: func setup -91.2 ps SS, hold -0.7 ps FF (both fail) | 36, 39 (`scripts/flat_timing.py`) |
+| Slew against Liberty's limit on both levels' cells, flat | no pin over 320 ps | 1,409 pins over at SS and 1,245 at FF (fail): lanes' first cells behind the top's broadcast nets, up to 1,680 ps; 2 at the top, up to 349.5 ps; run 39's unsigned layout on the views over input slew: 45 at SS and 25 at FF (fail), up to 424.1 ps | 37 (`scripts/flat_timing.py` of 07dfe75 on run 36's layout; the same in run 37's `make signoff`), 39 |
 | Window interval | at most 4,150 cycles | 4,145 | 36 (`signoff` bench) |
 | Turnaround, last sample to next pass | at most 54 cycles | 50 | 36 (`signoff` bench) |
 | Add-compare-select | one cycle | one cycle (`rtl/rpo_acs.sv`) | by construction |
@@ -76,6 +82,7 @@ The specification's targets and the measured results are listed below.
 | Top ECO stage (flow's extraction) | | three routed rounds on run 34's route: 13 clock buffers, 20 slow-net cuts, lane pads, 159 hold buffers, 604 nets routed again, 32 threshold-voltage swaps; setup -67.8 to +6.1 ps SS, hold -50.4 to +5.0 ps FF, 367 to 56 pins over slew or capacitance, 0 router markers | 35 (flow) |
 | Top tuning stage (flow's extraction) | | on run 35's ECO checkpoint: 4 chains of 7 BUFx4 for late port registers, 67 buffers on 35 slow nets, then 2 buffers, 4 swaps and 31 hold buffers, then 2 repeaters moved off the router's markers; setup +6.1 to +14.7 ps SS, hold +5.0 to +3.0 ps FF, 57 to 0 pins over slew or capacitance, 4 to 0 router markers, 51 minutes | 36 (flow) |
 | Top on the lane views over input slew (flow) | | placement: 1,229 buffers on 417 nets, setup +71.6 ps; global route: setup -299.6 ps before repair, -70.0 ps after one pass (the second stopped on GRT-0228), hold -140.6 ps SS and -122.2 ps FF, overflow 0; detailed route stopped in its 26th iteration, counted from 0 (markers 14,320 after the 0th, 1,268 after the 3rd, 239 after the 24th, 1,482 after the 25th); not finished | 38 (flow, 61fa37c to d05f8e5) |
+| Top placed at a target density of 0.40 (flow) | | global route: setup -277.2 ps before repair, -112.6 ps after one pass (the second stopped on GRT-0228), hold -115.4 ps SS and -100.9 ps FF, overflow 0; the spine's densest 30 um at 70% of its rows (run 38: 93%); detailed route 0 markers after its 8th iteration, 16.5 min; ECO: three rounds, 1,504 hold buffers, 3,348 nets routed again, setup -137.9 to -157.1 ps SS, hold -95.6 to +3.5 ps FF, 117 pins over slew or capacitance, 3 router markers, 1 h 34 min; tuning: setup -57.6 ps SS, hold +5.0 ps FF, 23 pins over, 1 marker, 42 min; sign-off SIGNOFF FAIL (26 passed; slack -55.7 ps, 23 lane pins over slew, one M3 spacing, record) | 39 (flow, eda0073, scratch clone; `signoff` on its layout) |
 | Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 42.8 ps SS, 37.4 ps FF; top clk 166.5 ps SS, 155.7 ps FF, insertion 593.3 to 759.8 ps SS, pclk 98.8 ps SS (both fail); the lanes within -20.7 to +15.7 ps of the top's mean (pass) | 23, 36; lane at SS from 37's `make signoff` on run 23's layout (`check_clock_tree.tcl`) |
 | Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.904, M3 1.155, M4 0.946, M6 0.767, M7 0.976; 48.4%, 55.5%, 70.5% against the extraction after the ECO and tuning rounds (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm) | 23, 36 (`correlation.py`) |
 | Scan shift through every chain | every chain | lane 4 of 4 (9 of 9 checks), top 40 of 40 | 23, 35 (`check_scan_shift.py`) |
@@ -104,38 +111,50 @@ top's finish stamp holds the lane's GDS.
 
 Open:
 
-* The top at the head (`runs/38_lane_view_slew.rst`). The lanes' views
-  now time each input over its slew and limit it to 320 ps (61fa37c), so
-  the top was rebuilt from its placement in run 38 and has not reached its
-  ECO stage, its tuning stage or sign-off. Three findings of run 38 stand
-  in its way:
-  * The placement's repair puts the broadcast nets' buffers next to their
-    drivers, among the replay unit's bus registers in the spine. The cells
-    there (x 155 to 185 um, y 104 to 118 um) cover 300.5 of 420 um2 after
-    global routing (run 36: 257.5), and the detailed router's markers
-    gathered there (848 of the 961 left by a scratch route of five
-    iterations lay within x 160 to 180 um and y 110 to 120 um). One bus
-    register drives all eight lanes up to 280 um away; registers copied per column, as the search's weight copies are
-    (run 26), would take the trees out of the spine, and that is an RTL
-    change that this report would give the reason for. Not made.
-    Spreading the new buffers again by an incremental global placement
-    was tried in a scratch clone and diverged (GPL-0305).
-  * The clock balance at global routing, while padding the early
-    branches, made the latest ones later, on the capture gate's branch (sinks 487.5 to 721.5 ps
-    before the pads, 662.7 to 833.0 ps after, target 696.9 ps). The worst
-    setup path (-70.0 ps) and the worst hold paths (-140.6 ps at SS,
-    scan-in paths into `u_search.capture_sqerr`) hang on that branch. Not
-    traced.
-  * The global router stopped the second repair pass with GRT-0228 (an
-    edge's usage read 65535); d05f8e5 drops such a pass and ends on the
-    last pass's routes. No `tool:` row is written, since sign-off is not
-    concerned.
+* The top at the head (`runs/39_top_density.rst`). Since the lanes'
+  views time each input over its slew and limit it to 320 ps (61fa37c),
+  the top is rebuilt from its placement. Run 39, placed at a density of
+  0.40, routed clean, and its ECO and tuning stages ended at setup
+  -57.6 ps at SS with hold +5.0 ps at FF and 23 lane pins over the slew
+  limit (up to 421.8 ps). What stands in the way:
+  * The repair rounds after routing time the nets that they touch on
+    estimates, and twice a round left a path far worse once routed: a
+    slow-net cut that put a copy of the core reset's repeater 175 um from
+    its driver (-388.6 ps after the ECO's second round), and two hold
+    buffers behind a register that drives 18 pins (-358.8 ps after the
+    tuning stage's second round). The next round mended each, but the
+    stages end on whatever their last round left.
+  * The global router stopped the second repair pass with GRT-0228 again
+    (run 38 and run 39; the scratch build at 0.45 in its fourth pass), so
+    global routing ended with hold at -100.9 ps at FF and the ECO put in
+    1,504 hold buffers. d05f8e5 drops such a pass and ends on the last
+    pass's routes. Which state of the router leads to it was not traced,
+    and no `tool:` row is written, since sign-off is not concerned.
+  * The worst paths after tuning are a sample input into the frontend's
+    beat registers, a scan input that crosses the die from the east edge
+    to lane 4, and the frontend's fill counter into the replay unit's bus
+    registers through a chain of twelve slew buffers in series.
+  * One bus register drives all eight lanes up to 280 um away; registers
+    copied per column, as the search's weight copies are (run 26), would
+    shorten those nets. That is an RTL change after freeze, not made.
+  * The clock balance at global routing pads every branch up to the 95th
+    percentile of the arrivals; in run 39 the latest sinks stood at 826.1
+    ps before any pad and the target at 786.1 ps, so 530 pads went in.
+    Run 38's padding made the capture gate's branch later (sinks 487.5
+    to 721.5 ps before, 662.7 to 833.0 ps after); neither was traced.
+  * `repair_design` in the ECO and tuning rounds builds long-wire
+    repeaters from the hold buffers (78 HB1xp67 or HB2xp67 `wire`
+    repeaters on run 39's layout, 28 on run 36's), and the worst path
+    runs through six of them. Barring them outside hold repair changes
+    the technology set-up's cell lists, which rebuilds both levels.
 
-  Flat timing fails on run 36's layout as before (setup -127.7 ps at SS,
-  1,409 pins over the slew limit). The new flat-timing case (a482fb6) ran
-  on run 36's layout and was rejected as it should be (39,595 pins over at
-  SS in the func mode), but that layout already fails the count, so the
-  case shows its worth only on a layout that passes it.
+  Flat timing still fails on run 39's layout (setup -91.2 ps at SS, hold
+  -0.7 ps at FF, 45 pins over the slew limit at SS), and it counts top
+  cells over the limit behind lane outputs that sign-off on the views does
+  not (`u_search.capture_lowrel[87]/D` at 407.8 ps), so the views' output
+  drive is softer than the lane's real cells on long nets. The
+  flat-timing case of a482fb6 has not yet run against a layout that
+  passes the slew count.
 * `make signoff` in a clean clone (run 37, `runs/37_lane_inputs.rst`)
   rebuilt the signed-off layouts byte for byte, but not in one call. The
   first call, at 34338e3, built the technology, both levels' synthesis,
