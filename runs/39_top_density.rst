@@ -275,6 +275,13 @@ checks passed (``reports/39_cerise_rpo_signoff.txt``).
      - pass
      - pass; the two known survivors
 
+.. image:: img/cerise_rpo_final_run39.png
+   :width: 560
+   :alt: cerise_rpo finished in run 39: eight lanes in two rows, the spine's cells along its whole length, M6 and M7 over the lanes
+
+The picture was drawn by ``flow/stages/layout_picture.py`` from run 39's
+``6_final.def`` with the level's LEFs.
+
 7  Flat timing
 ==============
 
@@ -310,6 +317,36 @@ see as the 23 pins over; the others are top cells, among them
 which sign-off on the views does not count. The views' output drive is
 therefore softer than the lane's real output cells on long top nets. That
 was not looked into further.
+
+Clock tree and correlation
+--------------------------
+
+The own clock-tree and correlation checks ran on the same layout
+(``reports/39_clock_tree_correlation.txt``) and fail, as on run 36, by
+more.
+
+.. list-table:: Own checks on the top, run 36 against run 39 (SS unless marked)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 36
+     - Run 39
+   * - clk skew, SS and FF
+     - 166.5 ps, 155.7 ps
+     - 196.9 ps, 141.1 ps
+   * - pclk skew, SS and FF
+     - 98.8 ps, 66.9 ps
+     - 142.7 ps, 95.4 ps
+   * - lanes against the top's mean
+     - -20.7 to +15.7 ps (pass)
+     - lanes 1 and 5 at 43.5 ps (fail), the others within 18.5 ps
+   * - endpoints within 15 ps: placement, clock tree, global route
+     - 48.4%, 55.5%, 70.5%
+     - 35.1%, 38.1%, 58.9%
+   * - estimate against extraction: M3, M4, M5, M6
+     - 1.155, pass, pass, 0.767
+     - 1.545, 0.877, 1.243, 0.760
 
 8  Not done, and weaknesses
 ===========================

@@ -83,8 +83,8 @@ The specification's targets and the measured results are listed below.
 | Top tuning stage (flow's extraction) | | on run 35's ECO checkpoint: 4 chains of 7 BUFx4 for late port registers, 67 buffers on 35 slow nets, then 2 buffers, 4 swaps and 31 hold buffers, then 2 repeaters moved off the router's markers; setup +6.1 to +14.7 ps SS, hold +5.0 to +3.0 ps FF, 57 to 0 pins over slew or capacitance, 4 to 0 router markers, 51 minutes | 36 (flow) |
 | Top on the lane views over input slew (flow) | | placement: 1,229 buffers on 417 nets, setup +71.6 ps; global route: setup -299.6 ps before repair, -70.0 ps after one pass (the second stopped on GRT-0228), hold -140.6 ps SS and -122.2 ps FF, overflow 0; detailed route stopped in its 26th iteration, counted from 0 (markers 14,320 after the 0th, 1,268 after the 3rd, 239 after the 24th, 1,482 after the 25th); not finished | 38 (flow, 61fa37c to d05f8e5) |
 | Top placed at a target density of 0.40 (flow) | | global route: setup -277.2 ps before repair, -112.6 ps after one pass (the second stopped on GRT-0228), hold -115.4 ps SS and -100.9 ps FF, overflow 0; the spine's densest 30 um at 70% of its rows (run 38: 93%); detailed route 0 markers after its 8th iteration, 16.5 min; ECO: three rounds, 1,504 hold buffers, 3,348 nets routed again, setup -137.9 to -157.1 ps SS, hold -95.6 to +3.5 ps FF, 117 pins over slew or capacitance, 3 router markers, 1 h 34 min; tuning: setup -57.6 ps SS, hold +5.0 ps FF, 23 pins over, 1 marker, 42 min; sign-off SIGNOFF FAIL (26 passed; slack -55.7 ps, 23 lane pins over slew, one M3 spacing, record) | 39 (flow, eda0073, scratch clone; `signoff` on its layout) |
-| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 42.8 ps SS, 37.4 ps FF; top clk 166.5 ps SS, 155.7 ps FF, insertion 593.3 to 759.8 ps SS, pclk 98.8 ps SS (both fail); the lanes within -20.7 to +15.7 ps of the top's mean (pass) | 23, 36; lane at SS from 37's `make signoff` on run 23's layout (`check_clock_tree.tcl`) |
-| Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.904, M3 1.155, M4 0.946, M6 0.767, M7 0.976; 48.4%, 55.5%, 70.5% against the extraction after the ECO and tuning rounds (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm) | 23, 36 (`correlation.py`) |
+| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 42.8 ps SS, 37.4 ps FF; top clk 166.5 ps SS, 155.7 ps FF, insertion 593.3 to 759.8 ps SS, pclk 98.8 ps SS (both fail); the lanes within -20.7 to +15.7 ps of the top's mean (pass); run 39's unsigned layout: clk 196.9 ps SS, pclk 142.7 ps SS, lanes 1 and 5 at 43.5 ps from the mean (fail) | 23, 36, 39; lane at SS from 37's `make signoff` on run 23's layout (`check_clock_tree.tcl`) |
+| Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.904, M3 1.155, M4 0.946, M6 0.767, M7 0.976; 48.4%, 55.5%, 70.5% against the extraction after the ECO and tuning rounds (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm); run 39's unsigned layout: 35.1%, 38.1%, 58.9%, M3 1.545, M6 0.760 (fail) | 23, 36, 39 (`correlation.py`) |
 | Scan shift through every chain | every chain | lane 4 of 4 (9 of 9 checks), top 40 of 40 | 23, 35 (`check_scan_shift.py`) |
 | No control output unknown after reset (Icarus) | every output | 13 of 13 at both levels | CI at 5229b44 |
 | Testbench, coverage, mutants | pass | lane: bench 9/9, lines and branches 100%, mutants 96.7%, control 100%; top: bench 14/14, lines 99.2%, branches 98.7%, mutants 93.3% (28 of 30), control 100% | 23, 36 (`signoff`) |
