@@ -779,3 +779,5 @@ A twenty-fourth, at 705472f (run 38's records), passed all 12 steps in about
 A twenty-fifth, at b5143e6, passed all 12 steps.
 A twenty-sixth, at eda0073 (the top's placement density), passed all 12
 steps in about 12 minutes.
+A twenty-seventh, at 018095d (run 39's records), passed all 12 steps in
+about 12 minutes.

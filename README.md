@@ -357,7 +357,8 @@ checks, the checks' own failing cases, the top's synthesis and
 clone with an empty HOME at 8dd7550, af4ddb7, ff4fcf5, 302ce55, 9f69ecf,
 85a3812, 1a991d0, 5538939, 5229b44, 0b016f4, 37e0dd7, 28db357, ebb6899,
 053c4db, 01c92a5, 64f2233, 8638364, 3c17376, 3bf043c, b8501b5 (12
-minutes) and 3b7aa6e (13 minutes). The layout stages
+minutes), 3b7aa6e (13 minutes), a482fb6, 705472f, b5143e6, eda0073 and
+018095d (11 minutes). The layout stages
 after placement, the clock-tree, correlation and flat-timing checks and
 their failing cases are not in CI, since they need the routed levels; they
 run under `make signoff`. The script checks for Icarus Verilog and for
