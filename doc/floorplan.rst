@@ -235,9 +235,10 @@ together towards the lanes' pins in the spine, whose rows are 10.8 um high
 (40 rows) once the lane halos are taken off. Repair after placement and at
 global routing then adds about a third to their area, in the same place,
 so the placer's target density must leave room for it. The figures below
-are those of run 39's placement at the target of 0.40 (``place_density``);
-the densest stretch is the 30 um of spine at x 155 to 185 um, which holds
-324 um2 of rows.
+are those of run 39, placed at the target of 0.40 (``place_density``),
+with the densest stretch also given for run 38 at 0.60 and a scratch build
+at 0.45. That stretch is the 30 um of spine at x 155 to 185 um, which
+holds 324 um2 of rows.
 
 .. table:: Top placement density
 
