@@ -273,9 +273,11 @@ Open:
   Liberty views reads +14.7 ps (run 36; run 35: -118.4 against +6.1 ps),
   on paths from the replay bus into the lanes' hold buffers. Run 37 traced
   the difference to the slew at the lanes' pins, which the scalar views
-  could not see; the views of 61fa37c time it (run 38), and flat timing
-  has not run on a top built on them. Flat hold at FF reads -5.0 ps on a path from
-  lane 4 into `u_search.capture_sqerr[86]`, where sign-off reads +3.0 ps;
+  could not see; the views of 61fa37c time it (run 38). On run 39's top,
+  built on them, flat timing reads -91.2 ps where sign-off reads -55.7 ps,
+  and its worst path, a scan input into lane 4, reads 40.5 ps worse inside
+  the lane than at its pin. On run 36, flat hold at FF read -5.0 ps on a
+  path from lane 4 into `u_search.capture_sqerr[86]`, where sign-off read +3.0 ps;
   the tuning stage's hold target (2 ps) leaves no room for the 4 to 6 ps by
   which flat timing reads hold through a block worse.
 * The correlation of requirement 8 fails at both levels: the estimates
