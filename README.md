@@ -44,7 +44,8 @@ router marker, and the finish read setup -55.7 ps. Sign-off of that
 layout gave SIGNOFF FAIL cerise_rpo with 26 checks passed, on slack
 (setup -55.7 ps at SS, 8 endpoints), electrical (23 lane pins over 320
 ps at SS, up to 421.8 ps), routing (one M3 spacing) and record (the new
-layout's area, slack and wire length against run 36's row). Flat timing
+layout's area, slack and wire length against run 36's row); each of the
+four stands as a row in `signoff/pending` with its figures. Flat timing
 of it read setup -91.2 ps at SS, hold -0.7 ps at FF and 45 pins over the
 slew limit at SS, where run 36's read 1,409. The head's flow has
 therefore no signed-off top yet, and run 36's SIGNOFF PASS is that of the
@@ -111,12 +112,8 @@ top's finish stamp holds the lane's GDS.
 
 Open:
 
-* The top at the head (`runs/39_top_density.rst`). Since the lanes'
-  views time each input over its slew and limit it to 320 ps (61fa37c),
-  the top is rebuilt from its placement. Run 39, placed at a density of
-  0.40, routed clean, and its ECO and tuning stages ended at setup
-  -57.6 ps at SS with hold +5.0 ps at FF and 23 lane pins over the slew
-  limit (up to 421.8 ps). What stands in the way:
+* The top at the head (`runs/39_top_density.rst`), whose run 39 fails
+  sign-off as given above. What stands in the way:
   * The repair rounds after routing time the nets that they touch on
     estimates, and twice a round left a path far worse once routed: a
     slow-net cut that put a copy of the core reset's repeater 175 um from
