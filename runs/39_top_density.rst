@@ -354,14 +354,13 @@ more.
 * The top at the head fails sign-off. The paths that fail it show three
   causes, none of them mended in this run:
 
-  * ``repair_design`` in the ECO and tuning rounds builds long-wire
-    repeaters from the hold buffers HB1xp67 and HB2xp67, which only the
-    hold repair is meant to use. Run 39's final layout has 78 such
-    ``wire`` repeaters and 3 ``load_slew`` buffers (run 36: 28 and 11),
-    and the worst path (``smp_data[10]`` to ``u_frontend.beat_data[10]``)
-    runs through six HB1xp67 in a row. Barring them outside hold repair
-    is a change to the technology set-up's cell lists and would rebuild
-    both levels.
+  * ``repair_design`` builds long-wire repeaters from the hold buffers
+    HB1xp67 and HB2xp67, which only the hold repair is meant to use, from
+    placement on: 10 ``wire`` repeaters at placement, 35 at global
+    routing, 78 and 3 ``load_slew`` buffers in the final layout (run 36's
+    final layout: 28 and 11). The worst path (``smp_data[10]`` to
+    ``u_frontend.beat_data[10]``) runs through six HB1xp67 in a row.
+    Barring them outside hold repair is not made here.
   * The repair rounds after routing time what they change on estimates,
     so a round can leave a path hundreds of ps worse once routed
     (sections 4 and 5). Each stage ends on its last round, whatever that
@@ -384,6 +383,9 @@ more.
 * The ECO and tuning stages' routers each held one to three markers for
   25 iterations in every round (about 10 minutes a round).
 * Sign-off was run without ``--record``, so ``runs/signoff.csv`` still
-  holds run 36's row for the top.
+  holds run 36's row for the top. Its four failed checks (slack,
+  electrical, routing, record) stand as rows in ``signoff/pending`` with
+  these figures since 1e6956b; a partial run of the first, second and
+  fourth on the same layout then read them OPEN.
 * The main build now holds run 39's top; run 38's stages are kept outside
   the checkout. The lane was not rebuilt; no lane input changed.

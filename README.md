@@ -139,11 +139,16 @@ Open:
     ps before any pad and the target at 786.1 ps, so 530 pads went in.
     Run 38's padding made the capture gate's branch later (sinks 487.5
     to 721.5 ps before, 662.7 to 833.0 ps after); neither was traced.
-  * `repair_design` in the ECO and tuning rounds builds long-wire
-    repeaters from the hold buffers (78 HB1xp67 or HB2xp67 `wire`
-    repeaters on run 39's layout, 28 on run 36's), and the worst path
-    runs through six of them. Barring them outside hold repair changes
-    the technology set-up's cell lists, which rebuilds both levels.
+  * `repair_design` builds long-wire repeaters from the hold buffers,
+    from placement on (10 at placement, 35 at global routing and 78 in
+    the final layout of run 39, HB1xp67 or HB2xp67 named `wire`; 28 on
+    run 36's), and the worst path runs through six of them. Barring them
+    outside hold repair is not made at the head. A level setting that
+    joins the do-not-use list, with hold repair freeing the hold buffers,
+    was tried in scratch clones only: the lane rebuilt from its floorplan
+    byte-identical to the signed-off one, and the top had none at
+    placement but still 10 HB3xp67 repeaters at global routing, which the
+    tried list left out.
 
   Flat timing still fails on run 39's layout (setup -91.2 ps at SS, hold
   -0.7 ps at FF, 45 pins over the slew limit at SS), and it counts top
