@@ -2,9 +2,20 @@
 # cerise_rpo_tune.tcl : the top's choices for the tuning stage (7_tune.tcl)
 # ============================================================================
 
-# One round of the stage's own edits, then up to two repair rounds on the
-# extraction
-set tune_round_limit 3
+# One round of the stage's own edits, then up to three repair rounds on the
+# extraction. Run 39's three rounds read -147.2, -358.8 and -57.6 ps of
+# setup at SS and 24, 58 and 23 pins over slew: each repair round mended
+# most of what the last one's estimates had left, and the limit ended the
+# stage with misses still falling. With a limit of 5, runs 40 and 41 read
+# -31.4 and -26.1 ps after the third round and changed 2 and 4 nets in the
+# fourth (-28.3 and -29.3 ps), and run 41's fifth round crashed in
+# repair_timing (signal 11 in its buffer removal), so the limit is 4.
+set tune_round_limit 4
+
+# Hold buffers that repair_design took as long-wire repeaters become BUFx4
+# of the same threshold voltage in the first round (81 in run 39's layout,
+# six of them on its worst path; see 7_tune.tcl)
+set tune_hold_repeater_swap BUFx4
 
 # Slow signal nets. Liberty's slew limit is 320 ps. On run 35's layout,
 # sign-off read 19 pins over it at SS and 49 at FF: the sinks of two
@@ -38,6 +49,6 @@ set tune_hold_target_ps  2
 set tune_setup_target_ps 3
 set tune_route_end_iteration 30
 
-# Repeaters of this stage on the nets of the router's last markers are moved
+# Buffers of a repair on the nets of the router's last markers are moved
 # to their sinks once, and their nets routed again (see 7_tune.tcl)
 set tune_marker_rounds 1

@@ -22,7 +22,30 @@ if {![file exists $tune_settings]} {
 }
 
 # Each round starts a session of its own on the last round's checkpoint and
-# extraction, as the ECO stage's rounds do
+# extraction, as the ECO stage's rounds do. The stage's first session holds
+# no design: it starts the rounds' sessions one after another and learns
+# from the file 7_tune.next whether another follows, so that a round's
+# memory is freed before the next one begins. Started from one another, the
+# sessions each kept about 9 GB while the next one ran (four of them held
+# 36 GB in a scratch run of five rounds, on a machine of 47 GB).
+set next_file $build_dir/7_tune.next
+if {![info exists ::env(TUNE_SESSION)]} {
+  begin_stage 7_tune
+  set session_env {TUNE_SESSION=1}
+  while {1} {
+    file delete -force $next_file
+    exec env {*}$session_env openroad -exit -no_init -no_splash -threads $::env(THREADS) [info script] \
+      >@ stdout 2>@ stderr
+    if {![file exists $next_file]} {
+      break
+    }
+    set handle [open $next_file]
+    set session_env [read -nonewline $handle]
+    close $handle
+  }
+  exit
+}
+
 if {[info exists ::env(TUNE_ROUND)]} {
   set round        $::env(TUNE_ROUND)
   set setup_before $::env(TUNE_SETUP_BEFORE)
@@ -32,7 +55,6 @@ if {[info exists ::env(TUNE_ROUND)]} {
   open_checkpoint_corners 7_tune
   set spef $build_dir/7_tune.spef
 } else {
-  begin_stage 7_tune
   set round 0
   set edits_total 0
   set marker_rounds 0
@@ -73,6 +95,7 @@ set tune_hold_target_ps    2
 set tune_setup_target_ps   3
 set tune_route_end_iteration $route_end_iteration
 set tune_marker_rounds     0
+set tune_hold_repeater_swap {}
 source $tune_settings
 
 if {$round == 0} {
@@ -163,6 +186,36 @@ proc move_sinks {sinks net} {
 # Slow signal nets
 # ----------------------------------------------------------------------------
 
+# repair_design takes the hold buffers (HB1xp67 to HB4xp67) as long-wire
+# repeaters where nothing bars them. Run 39's layout held 81 of them, named
+# wire and load_slew, and its worst setup path after this stage ran through
+# six HB1xp67 in a row at 66 to 100 ps each; the repair rounds did not
+# resize them. A level that sets tune_hold_repeater_swap has every such
+# cell that is not one of hold repair's own (named hold) swapped for that
+# buffer of the same threshold voltage, legalized and routed again in the
+# first round.
+proc swap_hold_repeaters {buffer_name} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^HB[0-9]xp67_ASAP7_75t_(\w+)$} $master_name -> vt] || [string match hold* [$inst getName]]} {
+      continue
+    }
+    set master [$db findMaster ${buffer_name}_ASAP7_75t_$vt]
+    if {$master eq "NULL"} {
+      error "7_tune: no master ${buffer_name}_ASAP7_75t_$vt"
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+  puts "hold buffers as repeaters: $swapped swapped for $buffer_name"
+  return $swapped
+}
+
+# ----------------------------------------------------------------------------
+
 # Every signal net with a sink over tune_slew_ps at either corner is judged
 # before any is changed. A net whose slow sinks number more than
 # tune_group_sinks (the scan-enable nets of run 35, 47 and 48 flops behind
@@ -172,7 +225,11 @@ proc move_sinks {sinks net} {
 # repeaters driving 85 um of wire) gets a chain of buffers from its driver
 # to its slow sinks' centre, no segment longer than tune_segment_um, and
 # the slow sinks hang on the chain's end. The driver's output pin counts as
-# a sink: its slew is that of the load it drives.
+# a sink: its slew is that of the load it drives. The lanes' input pins
+# count as sinks too, since their views carry the kit's limit: run 39's
+# rounds left 23 of them over 320 ps at SS, on broadcast nets whose last
+# repeater stood about 100 um from a column's two lanes (54 pins over 280
+# ps on 28 nets after the third round of a scratch run on its ECO stage).
 proc repair_slow_nets {limit_ps group_sinks segment_um master_name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -192,7 +249,7 @@ proc repair_slow_nets {limit_ps group_sinks segment_um master_name} {
     set slow {}
     set sinks {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      if {![$iterm isInputSignal]} {
         continue
       }
       lappend sinks $iterm
@@ -477,12 +534,14 @@ proc electrical_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-# The next round's session, on this round's checkpoint and extraction
+# The next round's session, on this round's checkpoint and extraction, is
+# started by the stage's first session
 proc next_session {} {
-  global round setup_before hold_before edits_total marker_rounds
-  exec env TUNE_ROUND=$round TUNE_SETUP_BEFORE=$setup_before TUNE_HOLD_BEFORE=$hold_before \
-    TUNE_EDITS=$edits_total TUNE_MARKER_ROUNDS=$marker_rounds \
-    openroad -exit -no_init -no_splash -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
+  global round setup_before hold_before edits_total marker_rounds next_file
+  set handle [open $next_file w]
+  puts $handle [list TUNE_SESSION=1 TUNE_ROUND=$round TUNE_SETUP_BEFORE=$setup_before \
+    TUNE_HOLD_BEFORE=$hold_before TUNE_EDITS=$edits_total TUNE_MARKER_ROUNDS=$marker_rounds]
+  close $handle
   exit
 }
 
@@ -515,6 +574,9 @@ if {$round == 0 || ($round < $tune_round_limit &&
   # rounds do.
   if {$round == 1} {
     set edits 0
+    if {$tune_hold_repeater_swap ne ""} {
+      incr edits [swap_hold_repeaters $tune_hold_repeater_swap]
+    }
     foreach clock $tune_port_clocks {
       incr edits [chain_registers $clock $tune_port_late_ps $tune_port_target_ps $tune_port_stage_ps \
         $tune_port_segment_um $tune_port_max_buffers $tune_port_setup_ps]
@@ -596,10 +658,16 @@ if {$round == 0 || ($round < $tune_round_limit &&
 # adjustments of 1.0 on M3 to M5 around them; M2 and M4 strips blocked
 # along the lanes' edges gave 356. With the two repeaters moved next to
 # their sinks, the router ended on 0 (scratch sessions on run 36's
-# checkpoint). Once the repair rounds are done, a level that sets
-# tune_marker_rounds moves each of this stage's repeaters that drives a net
-# named in the markers to its sinks' centre, legalizes it among the held
-# cells and routes its nets again, up to that many times.
+# checkpoint). Run 39's rounds ended on one M3 spacing marker at lane 5's
+# edge, on a scan net into lane 4 whose driver was a repeater of
+# repair_design (wire6576, source TIMING) 74 um east of its one sink; with
+# that repeater moved next to its sink, the router ended on 0 and the
+# extraction read the same setup, hold and slew (scratch session on run
+# 39's checkpoint). Once the repair rounds are done, a level that sets
+# tune_marker_rounds moves each buffer that a repair put in (this stage's
+# repeaters, or a cell of source TIMING) and that drives a net named in
+# the markers to its sinks' centre, legalizes it among the held cells and
+# routes its nets again, up to that many times.
 if {$round > 0 && $drc_count > 0 && $marker_rounds < $tune_marker_rounds} {
   incr marker_rounds
   set names [dict create]
@@ -617,8 +685,14 @@ if {$round > 0 && $drc_count > 0 && $marker_rounds < $tune_marker_rounds} {
       continue
     }
     set inst [$driver getInst]
-    if {![string match slowfix_* [$inst getName]] || $inst in $moved} {
+    if {$inst in $moved} {
       continue
+    }
+    if {![string match slowfix_* [$inst getName]]} {
+      set cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
+      if {[$inst getSourceType] ne "TIMING" || $cell eq "" || ![$cell is_buffer]} {
+        continue
+      }
     }
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -671,7 +745,7 @@ if {$round > 0 && $drc_count > 0 && $marker_rounds < $tune_marker_rounds} {
     write_spef $build_dir/7_tune.spef
     next_session
   }
-  puts "marker round $marker_rounds: no repeater of this stage drives a net in the markers"
+  puts "marker round $marker_rounds: no buffer of a repair drives a net in the markers"
 }
 
 # ----------------------------------------------------------------------------
