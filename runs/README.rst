@@ -679,6 +679,26 @@ commit, which holds the same sources.
      - 
      - 1
      - 
+   * - 40
+     - working tree before 9abca9d (round limit 5, lane pins not yet in the slow-net repair; main build)
+     - cerise_rpo
+     - tuning stage on run 39's ECO checkpoint with the hold-buffer swap, five rounds and the session driver; after its fourth round, stopped in its fifth
+     - -28.3
+     -
+     - FF +5.0
+     -
+     -
+     -
+   * - 41
+     - working tree before 9abca9d (round limit 5; scratch clone)
+     - cerise_rpo
+     - as run 40 with the lanes' pins in the slow-net repair; after its fourth round (0 pins over slew); the fifth crashed in ``repair_timing`` (signal 11)
+     - -29.3
+     -
+     - FF +5.0
+     -
+     -
+     -
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
@@ -742,6 +762,10 @@ Records:
   byte, and the top rebuilt from its placement to its detailed route.
 * ``39_top_density.rst``: run 39, the top placed at a target density of
   0.40, whose detailed route converged again.
+* ``40_tune_rounds.rst``: runs 40 to 42, the tuning stage again on run
+  39's ECO checkpoint with the hold buffers used as repeaters swapped, the
+  lanes' pins in its slow-net repair and more rounds, and a scratch build
+  with the hold buffers barred from placement on.
 
 A fourth clean CI run, at 8dd7550, passed all 12 steps in about 12 minutes,
 with coverage added to the function steps, a fifth, at af4ddb7, passed

@@ -47,13 +47,25 @@ ps at SS, up to 421.8 ps), routing (one M3 spacing) and record (the new
 layout's area, slack and wire length against run 36's row); each of the
 four stands as a row in `signoff/pending` with its figures. Flat timing
 of it read setup -91.2 ps at SS, hold -0.7 ps at FF and 45 pins over the
-slew limit at SS, where run 36's read 1,409. The head's flow has
-therefore no signed-off top yet, and run 36's SIGNOFF PASS is that of the
-flow up to 3bf043c. RTL freeze is declared at 0610f43. Each
+slew limit at SS, where run 36's read 1,409. 9abca9d then changed the
+tuning stage: the 78 hold buffers that `repair_design` had used as wire
+repeaters become BUFx4 in its first round, its slow-net repair counts the
+lanes' input pins, its marker round takes any buffer of a repair, and it
+runs four rounds, each in a session of its own. Started again on run 39's
+ECO checkpoint with a round limit of 5 (runs 40 and 41), the stage read
+setup -26.1 ps at SS after its third round (run 39: -57.6 ps), hold +5.0
+ps at FF and no pin over the slew limit, then -29.3 ps after the fourth,
+and run 41's fifth round crashed in `repair_timing`
+(`runs/40_tune_rounds.rst`). Run 42, the stage of 9abca9d on the same
+checkpoint, was still running when this README was written, so the
+head's flow has no finished top, run 39's layout is not what the head's
+stage makes of it, and run 36's SIGNOFF PASS is that of the flow up to
+3bf043c. RTL freeze is declared at 0610f43. Each
 figure names the run that made it, and `runs/README.rst` gives each run's
 commit. The figures of this README come from the commits 3bf043c and
 earlier, run 37's from 07dfe75 to b8501b5, run 38's from 61fa37c to
-a482fb6 and run 39's from eda0073.
+a482fb6, run 39's from eda0073 and runs 40 and 41's from working trees
+before 9abca9d.
 
 ## Targets and results
 
@@ -84,6 +96,7 @@ The specification's targets and the measured results are listed below.
 | Top tuning stage (flow's extraction) | | on run 35's ECO checkpoint: 4 chains of 7 BUFx4 for late port registers, 67 buffers on 35 slow nets, then 2 buffers, 4 swaps and 31 hold buffers, then 2 repeaters moved off the router's markers; setup +6.1 to +14.7 ps SS, hold +5.0 to +3.0 ps FF, 57 to 0 pins over slew or capacitance, 4 to 0 router markers, 51 minutes | 36 (flow) |
 | Top on the lane views over input slew (flow) | | placement: 1,229 buffers on 417 nets, setup +71.6 ps; global route: setup -299.6 ps before repair, -70.0 ps after one pass (the second stopped on GRT-0228), hold -140.6 ps SS and -122.2 ps FF, overflow 0; detailed route stopped in its 26th iteration, counted from 0 (markers 14,320 after the 0th, 1,268 after the 3rd, 239 after the 24th, 1,482 after the 25th); not finished | 38 (flow, 61fa37c to d05f8e5) |
 | Top placed at a target density of 0.40 (flow) | | global route: setup -277.2 ps before repair, -112.6 ps after one pass (the second stopped on GRT-0228), hold -115.4 ps SS and -100.9 ps FF, overflow 0; the spine's densest 30 um at 70% of its rows (run 38: 93%); detailed route 0 markers after its 8th iteration, 16.5 min; ECO: three rounds, 1,504 hold buffers, 3,348 nets routed again, setup -137.9 to -157.1 ps SS, hold -95.6 to +3.5 ps FF, 117 pins over slew or capacitance, 3 router markers, 1 h 34 min; tuning: setup -57.6 ps SS, hold +5.0 ps FF, 23 pins over, 1 marker, 42 min; sign-off SIGNOFF FAIL (26 passed; slack -55.7 ps, 23 lane pins over slew, one M3 spacing, record) | 39 (flow, eda0073, scratch clone; `signoff` on its layout) |
+| Top tuning stage on run 39's ECO checkpoint (flow) | | hold-buffer repeaters swapped (78), lane pins in the slow-net repair (75 nets, 161 buffers); after rounds 1 to 4: setup -72.4, -121.2, -26.1, -29.3 ps SS, hold -40.2, +4.7, +5.0, +5.0 ps FF, 0, 2, 0, 0 pins over slew or capacitance; round 5 crashed in `repair_timing`; run 40 without the lane pins: -61.2, -101.9, -31.4, -28.3 ps, 23, 24, 23, 22 pins | 41, 40 (flow, working trees before 9abca9d) |
 | Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 42.8 ps SS, 37.4 ps FF; top clk 166.5 ps SS, 155.7 ps FF, insertion 593.3 to 759.8 ps SS, pclk 98.8 ps SS (both fail); the lanes within -20.7 to +15.7 ps of the top's mean (pass); run 39's unsigned layout: clk 196.9 ps SS, pclk 142.7 ps SS, lanes 1 and 5 at 43.5 ps from the mean (fail) | 23, 36, 39; lane at SS from 37's `make signoff` on run 23's layout (`check_clock_tree.tcl`) |
 | Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.904, M3 1.155, M4 0.946, M6 0.767, M7 0.976; 48.4%, 55.5%, 70.5% against the extraction after the ECO and tuning rounds (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm); run 39's unsigned layout: 35.1%, 38.1%, 58.9%, M3 1.545, M6 0.760 (fail) | 23, 36, 39 (`correlation.py`) |
 | Scan shift through every chain | every chain | lane 4 of 4 (9 of 9 checks), top 40 of 40 | 23, 35 (`check_scan_shift.py`) |
@@ -142,13 +155,24 @@ Open:
   * `repair_design` builds long-wire repeaters from the hold buffers,
     from placement on (10 at placement, 35 at global routing and 78 in
     the final layout of run 39, HB1xp67 or HB2xp67 named `wire`; 28 on
-    run 36's), and the worst path runs through six of them. Barring them
-    outside hold repair is not made at the head. A level setting that
-    joins the do-not-use list, with hold repair freeing the hold buffers,
-    was tried in scratch clones only: the lane rebuilt from its floorplan
-    byte-identical to the signed-off one, and the top had none at
-    placement but still 10 HB3xp67 repeaters at global routing, which the
-    tried list left out.
+    run 36's), and run 39's worst path ran through six of them. Since
+    9abca9d the tuning stage swaps them for BUFx4, which mends them late.
+    Barring every HB*xp67 outside hold repair from placement on was
+    tried in a scratch build only (`runs/40_tune_rounds.rst`, section 5):
+    no HB repeater at placement, but its global routing needed a second
+    scratch change (an incremental route allowed to end with congestion
+    after 3,446 hold buffers), ended at setup -146.7 ps and hold -78.9 ps
+    at FF, and the build was stopped in its ECO stage. The lane, rebuilt
+    with those scratch changes, came out byte-identical.
+  * After run 41's third tuning round the worst paths were scan inputs
+    that cross the die into lanes 4 and 0, whose budget counts from the
+    port registers' mean clock arrival (about 300 ps after the lanes'
+    clock pins), and the replay unit's select into its bus registers.
+    The fourth and fifth rounds changed two to four nets each.
+  * `repair_timing` crashed (signal 11, in its buffer removal) in run
+    41's fifth tuning round; the round limit of 4 ends the stage before
+    that call. Whether the crash repeats in a session of its own was not
+    tried.
 
   Flat timing still fails on run 39's layout (setup -91.2 ps at SS, hold
   -0.7 ps at FF, 45 pins over the slew limit at SS), and it counts top
@@ -200,12 +224,11 @@ Open:
   M2 and M4 strips gave 356 (after three iterations, stopped). It was left
   as it is, since an edit would run the stage again;
   `runs/36_top_tune.rst` gives the figures.
-* The tuning stage's slow-net repair leaves alone the lanes' input pins
-  and nets driven from a port, and a net whose slow sinks lie on both
-  sides of its driver gets one chain towards their common centre, which
-  may help little. Sign-off found no pin over the slew limit on run 36,
-  so none of these was left over the limit there; which nets the stage
-  skipped for these reasons was not logged.
+* The tuning stage's slow-net repair leaves alone nets driven from a
+  port or a lane, and a net whose slow sinks lie on both sides of its
+  driver, or in two lane columns, gets one chain towards their common
+  centre, which may help little. Which nets the stage skipped for these
+  reasons was not logged. The lanes' input pins count since 9abca9d.
 * Within `flow/stages/7_tune.tcl`, the repair round and the marker round
   each carry their own copy of the legalizing with held cells, the
   rerouting of touched nets, the checkpoint, the extraction and the next
