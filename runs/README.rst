@@ -805,3 +805,6 @@ A twenty-sixth, at eda0073 (the top's placement density), passed all 12
 steps in about 12 minutes.
 A twenty-seventh, at 018095d (run 39's records), passed all 12 steps in
 about 12 minutes.
+A twenty-eighth, at 9abca9d (the tuning stage's swap, lane pins, marker
+round, session driver and four rounds), passed all 12 steps in about 16
+minutes, beside run 42.
