@@ -49,6 +49,6 @@ set tune_hold_target_ps  2
 set tune_setup_target_ps 3
 set tune_route_end_iteration 30
 
-# Buffers of a repair on the nets of the router's last markers are moved
+# Repeaters of this stage on the nets of the router's last markers are moved
 # to their sinks once, and their nets routed again (see 7_tune.tcl)
 set tune_marker_rounds 1

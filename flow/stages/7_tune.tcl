@@ -658,16 +658,19 @@ if {$round == 0 || ($round < $tune_round_limit &&
 # adjustments of 1.0 on M3 to M5 around them; M2 and M4 strips blocked
 # along the lanes' edges gave 356. With the two repeaters moved next to
 # their sinks, the router ended on 0 (scratch sessions on run 36's
-# checkpoint). Run 39's rounds ended on one M3 spacing marker at lane 5's
-# edge, on a scan net into lane 4 whose driver was a repeater of
-# repair_design (wire6576, source TIMING) 74 um east of its one sink; with
-# that repeater moved next to its sink, the router ended on 0 and the
-# extraction read the same setup, hold and slew (scratch session on run
-# 39's checkpoint). Once the repair rounds are done, a level that sets
-# tune_marker_rounds moves each buffer that a repair put in (this stage's
-# repeaters, or a cell of source TIMING) and that drives a net named in
-# the markers to its sinks' centre, legalizes it among the held cells and
-# routes its nets again, up to that many times.
+# checkpoint). Once the repair rounds are done, a level that sets
+# tune_marker_rounds moves each of this stage's repeaters that drives a net
+# named in the markers to its sinks' centre, legalizes it among the held
+# cells and routes its nets again, up to that many times.
+#
+# Moving any buffer of source TIMING as well (9abca9d) was tried and taken
+# out again. On run 39's one marker it left 0 markers with the same timing
+# (scratch session), but in run 42 it moved three repeaters of
+# repair_design (wire825, wire1276, wire6576): their input nets then ran the
+# whole way, wire825's input reached 936.9 ps of slew, setup fell from
+# -29.3 to -123.2 ps at SS, and one of the two markers left moved on to
+# wire6576's input net. A move that lengthens the net before the buffer
+# needs a repair after it.
 if {$round > 0 && $drc_count > 0 && $marker_rounds < $tune_marker_rounds} {
   incr marker_rounds
   set names [dict create]
@@ -685,14 +688,8 @@ if {$round > 0 && $drc_count > 0 && $marker_rounds < $tune_marker_rounds} {
       continue
     }
     set inst [$driver getInst]
-    if {$inst in $moved} {
+    if {![string match slowfix_* [$inst getName]] || $inst in $moved} {
       continue
-    }
-    if {![string match slowfix_* [$inst getName]]} {
-      set cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
-      if {[$inst getSourceType] ne "TIMING" || $cell eq "" || ![$cell is_buffer]} {
-        continue
-      }
     }
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -745,7 +742,7 @@ if {$round > 0 && $drc_count > 0 && $marker_rounds < $tune_marker_rounds} {
     write_spef $build_dir/7_tune.spef
     next_session
   }
-  puts "marker round $marker_rounds: no buffer of a repair drives a net in the markers"
+  puts "marker round $marker_rounds: no repeater of this stage drives a net in the markers"
 }
 
 # ----------------------------------------------------------------------------
