@@ -172,10 +172,57 @@ repeats.
 4  Run 42
 ========
 
-Run 41 has no finished layout. Run 42 starts the tuning stage again on
-the same ECO checkpoint with the round limit of 4 and every other change
-of run 41; it was running when these records were written, and its
-figures and sign-off are not in this record.
+Run 42 is 9abca9d's tuning stage (round limit 4, every other change of
+run 41) on the same ECO checkpoint, in the scratch clone, followed by the
+finish. Its four rounds gave run 41's figures to the decimal (-72.4,
+-121.2, -26.1 and -29.3 ps at SS; 0, 2, 0 and 0 pins over). The fourth
+round's route ended on three markers, on nets driven by repeaters of
+``repair_design`` (``wire825``, ``wire1276`` and ``wire6576``), and 9abca9d's
+marker round moved all three next to their sinks. Their input nets then
+ran the whole way: ``wire825``'s input reached 936.9 ps of slew, and the
+stage ended at setup -123.2 ps at SS (``u_replay.bus_word[59]`` into lanes
+7 and 3), hold +4.8 ps at FF, 4 pins over and 2 markers, one of them on
+``wire6576``'s input net. c69c5cc takes the wider choice out again; the
+stage as committed there was not run. Its rounds do not depend on the
+marker round, so it would end on the fourth round's -29.3 ps with the
+three markers, which its marker round leaves alone.
+
+Sign-off of run 42's layout (main checkout at 5506840, the build copied
+from the clone, ``signoff run signoff/cerise_rpo.toml -j 8`` into a
+scratch folder, without ``--record``) gave **SIGNOFF OPEN cerise_rpo**, 26
+checks passed; every failure is a row in ``signoff/pending``
+(``reports/42_cerise_rpo_signoff.txt``):
+
+* slack: setup -123.2 ps at SS in func, 5 of 7,464 endpoints, TNS -322.5
+  ps; output setup -27.7 ps (``u_result.res_valid`` into ``res_data[14]``,
+  6 of 176 endpoints); hold +4.8 ps at FF;
+* electrical: 4 pins over 320 ps at SS, TT and FF, up to 936.9 ps at
+  ``wire825/A``, then ``bus_word[59]`` of lanes 1 and 5 (829.1 ps);
+* routing: two M3 spacings at lane 5's edge (``net8097`` and
+  ``u_replay.bus_addr[3]``'s register output);
+* record: cell area 2,942.7 um2, setup and wire length 426,000 um against
+  run 36's row;
+* drc, lvs, ir (1.52% VSS, 0.91% VDD), power (179.82 mW), bench,
+  coverage, mutants (the two known survivors), equiv and gatesim pass.
+
+Own checks on the same layout (``reports/42_own_checks.txt``):
+
+* Flat timing: func setup -135.8 ps at SS, hold -1.6 ps at FF; 17 pins
+  over the slew limit at SS and 5 at FF (run 39: -91.2 ps, -0.7 ps, 45
+  and 25); shift passes on timing.
+* Clock tree: clk skew 198.6 ps at SS and 141.2 ps at FF, pclk 140.8 and
+  93.8 ps; lanes 1 and 5 at 43.5 ps from the top's mean at SS (fail).
+  SLVT 2.2% of the top's cells.
+* Correlation: placement 33.8%, clock tree 37.0%, global route 60.6% of
+  the 1,000 worst endpoints within 15 ps; M3 1.562, M4 0.875, M6 0.763
+  (fail).
+
+.. image:: img/cerise_rpo_final_run42.png
+   :width: 560
+   :alt: cerise_rpo finished in run 42: eight lanes in two rows around the spine, M6 and M7 over the lanes
+
+The picture was drawn by ``flow/stages/layout_picture.py`` from run 42's
+``6_final.def`` with the level's LEFs.
 
 5  Scratch: the hold buffers barred from placement on
 =====================================================
@@ -218,9 +265,8 @@ three Liberty views came out byte-identical to the signed-off ones.
 6  Not done, and weaknesses
 ===========================
 
-* The head's top has no finished layout. Run 39's layout, whose sign-off
-  misses stand in ``signoff/pending``, was tuned with the stage as it was
-  at eda0073; the head's stage would tune it differently (runs 40 to 42).
+* The head's top has no finished layout: run 42's is 9abca9d's, and
+  c69c5cc's stage was not run.
 * The remaining setup misses after run 41's third round are not mended
   by any change here: scan inputs that cross the die into lanes 4 and 0
   (their budget counts from the port registers' mean arrival, 300 ps
@@ -240,9 +286,13 @@ three Liberty views came out byte-identical to the signed-off ones.
   round and two top ECO stages cannot run side by side on this machine.
 * The swap's BUFx4 was not compared with other sizes; the repair rounds
   resize it afterwards.
-* The marker round's wider choice of buffers was tried on run 39's one
-  marker (scratch session), and in runs 40 and 41 the stage never reached
-  the marker round.
+* The marker round's wider choice of buffers cost run 42 94 ps of setup
+  and left 4 pins over slew; it was taken out in c69c5cc without a run
+  of the stage as committed there. Moving a repeater of ``repair_design``
+  towards its sinks needs a repair of its input net after it, which no
+  round does.
+* The main build holds run 42's top, whose tuning stamp no longer
+  matches the head (c69c5cc), so ``make`` reruns the top's tuning stage.
 * The slow-net repair with lane pins builds one chain per net towards the
   slow sinks' centre; a net whose slow pins lie in two columns gets one
   chain between them.

@@ -699,6 +699,26 @@ commit, which holds the same sources.
      -
      -
      -
+   * - 42
+     - 9abca9d (scratch clone)
+     - cerise_rpo
+     - tuning stage on run 39's ECO checkpoint, four rounds as run 41's, then the marker round (three repeaters of ``repair_design`` moved)
+     - -123.2
+     -
+     - FF +4.8
+     -
+     - 2
+     -
+   * - 42
+     - 9abca9d (main checkout at 5506840)
+     - cerise_rpo
+     - ``signoff``: SIGNOFF OPEN, 26 passed; open slack, electrical (4 pins over slew), routing (two M3 spacings), record
+     - -123.2
+     - -322.5
+     - FF +4.8
+     -
+     - 2
+     -
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
@@ -808,3 +828,5 @@ about 12 minutes.
 A twenty-eighth, at 9abca9d (the tuning stage's swap, lane pins, marker
 round, session driver and four rounds), passed all 12 steps in about 16
 minutes, beside run 42.
+A twenty-ninth, at c69c5cc (the marker round's wider choice taken out),
+passed all 12 steps.

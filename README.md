@@ -57,15 +57,19 @@ setup -26.1 ps at SS after its third round (run 39: -57.6 ps), hold +5.0
 ps at FF and no pin over the slew limit, then -29.3 ps after the fourth,
 and run 41's fifth round crashed in `repair_timing`
 (`runs/40_tune_rounds.rst`). Run 42, the stage of 9abca9d on the same
-checkpoint, was still running when this README was written, so the
-head's flow has no finished top, run 39's layout is not what the head's
-stage makes of it, and run 36's SIGNOFF PASS is that of the flow up to
-3bf043c. RTL freeze is declared at 0610f43. Each
+checkpoint, repeated those four rounds exactly; its marker round then
+moved three repeaters of `repair_design` and left setup at -123.2 ps,
+4 pins over slew and 2 router markers. Sign-off of run 42's layout gave
+SIGNOFF OPEN cerise_rpo with 26 checks passed (slack, electrical, routing
+and record open, each a row in `signoff/pending`). c69c5cc takes that
+marker-round change out again; the stage as committed there was not run,
+so the head's flow has no finished top, and run 36's SIGNOFF PASS is that
+of the flow up to 3bf043c. RTL freeze is declared at 0610f43. Each
 figure names the run that made it, and `runs/README.rst` gives each run's
 commit. The figures of this README come from the commits 3bf043c and
 earlier, run 37's from 07dfe75 to b8501b5, run 38's from 61fa37c to
-a482fb6, run 39's from eda0073 and runs 40 and 41's from working trees
-before 9abca9d.
+a482fb6, run 39's from eda0073, runs 40 and 41's from working trees
+before 9abca9d and run 42's from 9abca9d.
 
 ## Targets and results
 
@@ -97,6 +101,7 @@ The specification's targets and the measured results are listed below.
 | Top on the lane views over input slew (flow) | | placement: 1,229 buffers on 417 nets, setup +71.6 ps; global route: setup -299.6 ps before repair, -70.0 ps after one pass (the second stopped on GRT-0228), hold -140.6 ps SS and -122.2 ps FF, overflow 0; detailed route stopped in its 26th iteration, counted from 0 (markers 14,320 after the 0th, 1,268 after the 3rd, 239 after the 24th, 1,482 after the 25th); not finished | 38 (flow, 61fa37c to d05f8e5) |
 | Top placed at a target density of 0.40 (flow) | | global route: setup -277.2 ps before repair, -112.6 ps after one pass (the second stopped on GRT-0228), hold -115.4 ps SS and -100.9 ps FF, overflow 0; the spine's densest 30 um at 70% of its rows (run 38: 93%); detailed route 0 markers after its 8th iteration, 16.5 min; ECO: three rounds, 1,504 hold buffers, 3,348 nets routed again, setup -137.9 to -157.1 ps SS, hold -95.6 to +3.5 ps FF, 117 pins over slew or capacitance, 3 router markers, 1 h 34 min; tuning: setup -57.6 ps SS, hold +5.0 ps FF, 23 pins over, 1 marker, 42 min; sign-off SIGNOFF FAIL (26 passed; slack -55.7 ps, 23 lane pins over slew, one M3 spacing, record) | 39 (flow, eda0073, scratch clone; `signoff` on its layout) |
 | Top tuning stage on run 39's ECO checkpoint (flow) | | hold-buffer repeaters swapped (78), lane pins in the slow-net repair (75 nets, 161 buffers); after rounds 1 to 4: setup -72.4, -121.2, -26.1, -29.3 ps SS, hold -40.2, +4.7, +5.0, +5.0 ps FF, 0, 2, 0, 0 pins over slew or capacitance; round 5 crashed in `repair_timing`; run 40 without the lane pins: -61.2, -101.9, -31.4, -28.3 ps, 23, 24, 23, 22 pins | 41, 40 (flow, working trees before 9abca9d) |
+| Top finished with 9abca9d's tuning stage (flow, `signoff`, own checks) | | tuning rounds as run 41's, then the marker round: setup -123.2 ps SS, hold +4.8 ps FF, 4 pins over, 2 markers; `signoff`: SIGNOFF OPEN (26 passed; slack -123.2 ps, 4 pins over slew up to 936.9 ps, two M3 spacings, record open); IR 1.52% VSS, 0.91% VDD; 179.82 mW; flat timing func setup -135.8 ps SS, hold -1.6 ps FF, 17 and 5 pins over (fail); clk skew 198.6 ps SS, pclk 140.8 ps, lanes 1 and 5 at 43.5 ps (fail); correlation 33.8%, 37.0%, 60.6% (fail) | 42 (9abca9d, scratch clone; `signoff` in the main checkout at 5506840) |
 | Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 42.8 ps SS, 37.4 ps FF; top clk 166.5 ps SS, 155.7 ps FF, insertion 593.3 to 759.8 ps SS, pclk 98.8 ps SS (both fail); the lanes within -20.7 to +15.7 ps of the top's mean (pass); run 39's unsigned layout: clk 196.9 ps SS, pclk 142.7 ps SS, lanes 1 and 5 at 43.5 ps from the mean (fail) | 23, 36, 39; lane at SS from 37's `make signoff` on run 23's layout (`check_clock_tree.tcl`) |
 | Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.904, M3 1.155, M4 0.946, M6 0.767, M7 0.976; 48.4%, 55.5%, 70.5% against the extraction after the ECO and tuning rounds (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm); run 39's unsigned layout: 35.1%, 38.1%, 58.9%, M3 1.545, M6 0.760 (fail) | 23, 36, 39 (`correlation.py`) |
 | Scan shift through every chain | every chain | lane 4 of 4 (9 of 9 checks), top 40 of 40 | 23, 35 (`check_scan_shift.py`) |
@@ -169,6 +174,12 @@ Open:
     port registers' mean clock arrival (about 300 ps after the lanes'
     clock pins), and the replay unit's select into its bus registers.
     The fourth and fifth rounds changed two to four nets each.
+  * The tuning stage's marker round moves only its own repeaters
+    (c69c5cc). Moving the repeaters of `repair_design` on the markers'
+    nets, as 9abca9d did, cost run 42 94 ps of setup: a moved repeater's
+    input net runs the whole way, and no round repairs it afterwards. The
+    three markers of run 42's fourth round sit on such nets, so the
+    head's stage would end with them.
   * `repair_timing` crashed (signal 11, in its buffer removal) in run
     41's fifth tuning round; the round limit of 4 ends the stage before
     that call. Whether the crash repeats in a session of its own was not
