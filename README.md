@@ -130,8 +130,10 @@ top's finish stamp holds the lane's GDS.
 
 Open:
 
-* The top at the head (`runs/39_top_density.rst`), whose run 39 fails
-  sign-off as given above. What stands in the way:
+* The top at the head (`runs/39_top_density.rst`,
+  `runs/40_tune_rounds.rst`): runs 39 and 42 fail sign-off as given
+  above, and c69c5cc's tuning stage has not been run. What stands in the
+  way:
   * The repair rounds after routing time the nets that they touch on
     estimates, and twice a round left a path far worse once routed: a
     slow-net cut that put a copy of the core reset's repeater 175 um from
