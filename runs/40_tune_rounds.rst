@@ -1,9 +1,9 @@
 .. ============================================================================
-.. 40_tune_rounds.rst : the top's tuning stage again on run 39's ECO, runs 40 and 41
+.. 40_tune_rounds.rst : the top's tuning stage again on run 39's ECO, runs 40 to 42
 .. ============================================================================
 
 =============================================================
-Runs 40 and 41: the tuning stage again on run 39's ECO stage
+Runs 40 to 42: the tuning stage again on run 39's ECO stage
 =============================================================
 
 Run 39's layout failed sign-off on setup (-55.7 ps at SS), 23 lane pins
@@ -21,6 +21,8 @@ limit of 5 where 9abca9d has 4.
 
 All are in ``flow/stages/7_tune.tcl`` and the top's
 ``flow/settings/cerise_rpo_tune.tcl``; no other stage's stamp changes.
+Committed in 9abca9d, with the marker round's change taken out in c69c5cc
+and comments corrected after it.
 
 * **Hold buffers as repeaters.** ``repair_design`` took the hold buffers
   as long-wire repeaters from placement on. Run 39's ECO checkpoint holds
@@ -37,7 +39,8 @@ All are in ``flow/stages/7_tune.tcl`` and the top's
   session on run 39's ``7_tune.odb``, moving ``wire6576`` next to its sink
   and routing its two nets again left 0 markers, and the extraction read
   the same setup (-57.6 ps), hold (+5.0 ps) and 23 pins over slew. The
-  round now also moves any buffer of source TIMING.
+  round of 9abca9d also moves any buffer of source TIMING; run 42 showed
+  the cost of that (section 4), and c69c5cc takes it out again.
 * **Rounds.** Run 39's three rounds read -147.2, -358.8 and -57.6 ps at
   SS, each repair round mending most of what the last had left, and the
   limit ended the stage. ``tune_round_limit`` goes from 3 to 5.

@@ -13,8 +13,9 @@
 set tune_round_limit 4
 
 # Hold buffers that repair_design took as long-wire repeaters become BUFx4
-# of the same threshold voltage in the first round (81 in run 39's layout,
-# six of them on its worst path; see 7_tune.tcl)
+# of the same threshold voltage in the first round (78 on run 39's ECO
+# checkpoint, 81 in its final layout, six of them on its worst path; see
+# 7_tune.tcl)
 set tune_hold_repeater_swap BUFx4
 
 # Slow signal nets. Liberty's slew limit is 320 ps. On run 35's layout,

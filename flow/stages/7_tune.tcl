@@ -187,8 +187,9 @@ proc move_sinks {sinks net} {
 # ----------------------------------------------------------------------------
 
 # repair_design takes the hold buffers (HB1xp67 to HB4xp67) as long-wire
-# repeaters where nothing bars them. Run 39's layout held 81 of them, named
-# wire and load_slew, and its worst setup path after this stage ran through
+# repeaters where nothing bars them. Run 39's final layout held 81 of them,
+# named wire and load_slew (78 already in its ECO checkpoint, where this
+# stage swaps them), and its worst setup path after this stage ran through
 # six HB1xp67 in a row at 66 to 100 ps each; the repair rounds did not
 # resize them. A level that sets tune_hold_repeater_swap has every such
 # cell that is not one of hold repair's own (named hold) swapped for that
@@ -229,7 +230,7 @@ proc swap_hold_repeaters {buffer_name} {
 # count as sinks too, since their views carry the kit's limit: run 39's
 # rounds left 23 of them over 320 ps at SS, on broadcast nets whose last
 # repeater stood about 100 um from a column's two lanes (54 pins over 280
-# ps on 28 nets after the third round of a scratch run on its ECO stage).
+# ps on 28 nets after run 40's third round, counted in a scratch session).
 proc repair_slow_nets {limit_ps group_sinks segment_um master_name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
