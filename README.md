@@ -53,7 +53,7 @@ repeaters become BUFx4 in its first round, its slow-net repair counts the
 lanes' input pins, its marker round takes any buffer of a repair, and it
 runs four rounds, each in a session of its own. Started again on run 39's
 ECO checkpoint with a round limit of 5 (runs 40 and 41), the stage read
-setup -26.1 ps at SS after its third round (run 39: -57.6 ps), hold +5.0
+on its own extraction setup -26.1 ps at SS after its third round (run 39: -57.6 ps), hold +5.0
 ps at FF and no pin over the slew limit, then -29.3 ps after the fourth,
 and run 41's fifth round crashed in `repair_timing`
 (`runs/40_tune_rounds.rst`). Run 42, the stage of 9abca9d on the same
@@ -132,8 +132,8 @@ Open:
 
 * The top at the head (`runs/39_top_density.rst`,
   `runs/40_tune_rounds.rst`): runs 39 and 42 fail sign-off as given
-  above, and c69c5cc's tuning stage has not been run. What stands in the
-  way:
+  above, and the tuning stage since c69c5cc (99b833e changes only its
+  comments) has not been run. What stands in the way:
   * The repair rounds after routing time the nets that they touch on
     estimates, and twice a round left a path far worse once routed: a
     slow-net cut that put a copy of the core reset's repeater 175 um from
