@@ -39,7 +39,7 @@ They are listed below.
      - active low, synchronized inside; resets the core alone
    * - presetn
      - at least 8 pclk
-     - active low, synchronized inside; resets the APB side alone
+     - active low, synchronized inside; resets the APB side alone. ``presetn`` also resets the APB bridge, so no transfer is held through it.
 
 Either reset can be applied alone at any time. What each does is given in the
 Cerise-RPO specification, section 6.2, and at the ports in the interface
@@ -78,7 +78,9 @@ in a lane and 1.6% at the top.
 6 Hand-off views
 ================
 
-The Makefile builds the lane's LEF and its Liberty views at SS, TT and FF, one
-corner per session. The block's own GDS, LEF, Liberty, netlist, SPEF and SDC
-follow the routing pass, which has not been run, so they are not yet
-available.
+The Makefile builds the LEF and the Liberty views at SS, TT and FF of the lane
+and of the block, one corner per session. ``make LEVEL=cerise_rpo handoff``
+collects the block's GDS, LEF, Liberty views, netlist, SPEF and SDC from the
+finished top, after rerunning any stage whose inputs have changed. The latest
+finished top layout is run 42's, built by the flow at 9abca9d. The top is not
+signed off: sign-off of that layout gave SIGNOFF OPEN.

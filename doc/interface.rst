@@ -69,9 +69,11 @@ that cycle and is zero otherwise, and ``apb_slverr`` is valid in that cycle and
 zero otherwise. While the APB side is in reset ``apb_ready`` stays 0.
 
 A register held on the APB side answers with one wait state. An access that
-needs the core waits for the core's answer through the request handshake and
-completes within 16 pclk cycles of its access phase. While the APB side sees the
-core in reset, such an access gets PSLVERR with one wait state.
+needs the core waits for the core's answer through the request handshake, and
+its access phase lasts at most 16 pclk cycles, the ready cycle included. While
+the APB side sees the core in reset, such an access is answered with one wait
+state and gets PSLVERR, except a STATUS read, which returns CORE_RESET = 1
+without error.
 
 3.2 Register map
 ----------------
@@ -85,7 +87,7 @@ an unmapped address or to STATUS gets PSLVERR and has no effect.
    ======  ===========  ======  ======  =====================================
    Offset  Name         Access  Core    Content
    ======  ===========  ======  ======  =====================================
-   0x000   CTRL         W       yes     [0] START, reads as zero
+   0x000   CTRL         W       write   [0] START, reads as zero
    0x004   STATUS       R       yes     core state, see below
    0x008   WINDOW       RW      write   [10:0] first word of the window
    0x00C   CENTRE       RW      write   [25:0] start point
@@ -95,7 +97,7 @@ an unmapped address or to STATUS gets PSLVERR and has no effect.
    0x020   TSET_DATA0   RW      no      staged target-set bits [31:0]
    ...     ...          RW      no      TSET_DATAk holds bits [32k+31:32k]
    0x03C   TSET_DATA7   RW      no      staged target-set bits [255:224]
-   0x040   TSET_COMMIT  W       yes     [5:0] target-set index, reads as zero
+   0x040   TSET_COMMIT  W       write   [5:0] target-set index, reads as zero
    ======  ===========  ======  ======  =====================================
 
 WINDOW, CENTRE, STEP, SEARCH and the TSET_DATA registers have no reset. Their
@@ -114,19 +116,19 @@ STATUS is read from the core. Its fields are listed below.
    Bits     Name        Meaning
    =======  ==========  ====================================================
    [0]      SEARCH      a search is running
-   [1]      LOAD        a load is open (first beat accepted, last word not
-                        yet written)
+   [1]      LOAD        a load is open
    [2]      RESULT      a result waits on the result port
    [3]      CORE_RESET  the APB side sees the core in reset (all other
                         fields are then zero)
-   [15:8]   PASSES      passes completed in the running or the last search
+   [15:8]   PASSES      passes completed in the running or the last search,
+                        0 after a core reset
    =======  ==========  ====================================================
 
 3.3 Core commands
 -----------------
 
-The core accepts or refuses each access that needs it, and a refused access
-ends with PSLVERR and has no effect. The rules are listed below.
+Out of reset, the core accepts or refuses each access that needs it, and a
+refused access ends with PSLVERR and has no effect. The rules are listed below.
 
 .. list-table:: Core command rules
    :header-rows: 1
@@ -148,7 +150,8 @@ ends with PSLVERR and has no effect. The rules are listed below.
 On START the core first drops ``smp_ready`` and waits one cycle, so that a beat
 accepted in the same cycle as the request is seen. It then decides. On accept
 it copies the configuration and starts the search, and ``smp_ready`` stays low
-until the result is taken. On refusal ``smp_ready`` returns to its former value.
+until the result is taken. On refusal ``smp_ready`` returns to its former value
+one cycle after it dropped.
 
 On TSET_COMMIT the core sends the staged 256 bits to every lane's target-set
 SRAM at the given index before it answers, so a following access always sees
@@ -162,13 +165,15 @@ A beat is accepted at a rising edge of clk at which ``smp_valid`` and
 core is in reset, from START until the result has been taken, and during the
 START decision. It is 1 otherwise.
 
-A load begins with the first beat accepted while no load is open. Its samples
-are packed in order, 21 to a word, into words 0, 1, 2 and so on, which are
-written into the banks (word w to bank ``w[10:8]`` at address ``w[7:0]``). Word
-addresses past 2,047 wrap to 0. The beat with ``smp_last`` = 1 ends the load.
-The word that holds its last sample is padded with zero samples and written,
-and the load is closed once that word is in its bank. STATUS.LOAD is 1 while a
-load is open.
+A load begins with the first beat accepted after a reset or after a beat with
+``smp_last`` = 1. Its samples are packed in order, 21 to a word, into words 0,
+1, 2 and so on, which are written into the banks (word w to bank ``w[10:8]`` at
+address ``w[7:0]``). Word addresses past 2,047 wrap to 0. The beat with
+``smp_last`` = 1 ends the load. The word that holds its last sample is padded
+with zero samples and written, and the load is closed at most 2 clk cycles
+after its last beat. That word may then still be on the lanes' bus, which
+delivers it to its bank ahead of any read of a later search. STATUS.LOAD is 1
+while a load is open.
 
 5 Result port
 =============
@@ -190,7 +195,8 @@ word is listed below.
    [105:80]   winner point
    [111:106]  zero
    [119:112]  passes run
-   [120]      1 if the search converged, 0 if it reached the pass limit
+   [120]      1 if the search converged, also in a pass that reached the pass
+              limit, and 0 if it stopped at the pass limit without converging
    [127:121]  zero
    =========  =============================================================
 
@@ -211,7 +217,9 @@ The ports of ``rpo_lane`` are listed below.
    ======================  ===  ==============================================
    clk                     in   core clock
    rst_n                   in   synchronous reset, active low, at least 4
-                                cycles
+                                cycles, registered inside the lane, so the
+                                lane samples no input at the first edge after
+                                ``rst_n`` rises
    bus_word[127:0]         in   beat data
    bus_kind[1:0]           in   beat kind, see below
    bus_addr[7:0]           in   beat address
@@ -240,8 +248,8 @@ The ports of ``rpo_lane`` are listed below.
 6.2 Bus beats
 -------------
 
-A beat is sampled at a rising edge at which ``bus_valid`` is 1. The beat kinds
-are listed below.
+Out of reset, a beat is sampled at a rising edge at which ``bus_valid`` is 1.
+The beat kinds are listed below.
 
 .. table:: Bus beat kinds
 
@@ -258,9 +266,9 @@ are listed below.
 
 A READ beat sampled at edge E returns the word at ``bank_rdata`` with
 ``bank_rvalid`` = 1 in the cycle after edge E + 2, so the top samples it at edge
-E + 3. A READ sampled at least one edge after a WRITE to the same address
-returns the new word. The top never sends a READ and a WRITE in the same
-cycle.
+E + 3. Beats act on the bank in the order in which they are sampled. The top
+never sends a READ and a WRITE in the same cycle. A READ in flight when
+``rst_n`` falls may or may not return.
 
 6.3 Pass protocol
 -----------------
@@ -282,6 +290,9 @@ Edge P below is the rising edge at which the lane samples ``pass_start`` = 1.
 * ``score_valid`` is 1 for exactly one cycle, the cycle after edge P + 4133,
   with ``score_sqerr`` and ``score_lowrel``, so the top samples the score at
   edge P + 4134. Both are zero while ``score_valid`` is 0.
+* While ``pass_search`` is 1 no TSET beat is sent and ``pt_index`` is constant,
+  and ``pass_search`` falls only after the search's last ``score_valid`` or in
+  reset.
 
 The lane forms its point at ``pt_load`` from ``pt_centre``, ``pt_step``, ``pt_first``
 and ``pt_index`` (Cerise-RPO specification, section 4.1), and reads the target
@@ -334,14 +345,14 @@ the ports it appears as listed below.
    * - ``rst_n`` while a result waits
      - the result is dropped and ``res_valid`` falls
    * - ``rst_n`` during an access that needs the core
-     - PSLVERR; a TSET_COMMIT may or may not have been written, and every other command has no lasting effect
+     - answered as section 3.1 gives for a core in reset. A TSET_COMMIT may or may not have been written, and every other command has no lasting effect.
    * - access that needs the core, from ``rst_n`` low until the APB side sees the core leave reset
-     - PSLVERR while the APB side sees the core in reset, which ends at most 4 pclk cycles after the core leaves reset
+     - answered as section 3.1 gives while the APB side sees the core in reset, which ends at most 4 pclk cycles after the core leaves reset
    * - first beat after ``rst_n`` ends
-     - ``smp_ready`` rises 2 or 3 clk cycles after ``rst_n`` rises, and the beat waits until then
+     - ``smp_ready`` rises when the core leaves reset, and the beat waits until then
    * - ``presetn`` during an access
-     - the transfer is abandoned, and a command that the core had already seen takes effect
+     - the transfer is abandoned. ``presetn`` also resets the APB bridge, so no transfer is held through it. A START or TSET_COMMIT that the core had already seen takes effect, and a register write may or may not.
    * - ``presetn`` during a search
      - the search goes on and its result is sent
    * - first access after ``presetn`` ends
-     - it waits (``apb_ready`` = 0) until the APB side leaves reset, 2 or 3 pclk cycles after ``presetn`` rises, and is then answered
+     - it waits (``apb_ready`` = 0) until the APB side leaves reset, and is then answered

@@ -296,8 +296,11 @@ hold also at FF, with 5% OCV on cells and nets.
 
 ``rst_n`` (clk) and ``presetn`` (pclk) are active low. Each passes through a
 two-stage reset synchronizer whose output is a synchronous reset for its
-domain, because the scan flops have no reset pin. In test mode
-(``test_mode`` = 1) the synchronizer is bypassed and the reset follows its pin.
+domain, because the scan flops have no reset pin. Each domain enters and
+leaves reset 2 or 3 cycles of its clock after its reset pin falls or rises. A
+beat accepted or a transfer answered before the domain enters reset belongs to
+the load or transfer that the reset abandons. In test mode (``test_mode`` = 1)
+the synchronizer is bypassed and the reset follows its pin.
 Every clock gate is enabled while its domain is in reset, so that gated flops
 see the reset.
 
@@ -320,7 +323,8 @@ return of the cleared handshake, each with one cycle of margin.
 A reset of the core alone (``rst_n``) abandons a search or a load, drops a
 result that waits on the result port, and returns the core to idle. The sample
 banks and target sets keep their contents. The APB side answers every access
-that needs the core with PSLVERR while the core is in reset.
+that needs the core with PSLVERR while it sees the core in reset, except a
+STATUS read, which returns CORE_RESET = 1 without error.
 
 A reset of the APB side alone (``presetn``) returns the APB interface and its
 handshake to idle. The configuration and target-set staging registers have no

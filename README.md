@@ -77,8 +77,8 @@ The specification's targets and the measured results are listed below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, lane setup at SS with 5% OCV, extracted | 850 MHz (1,176 ps) | lane +7.1 ps (func), +6,620.6 ps (shift) | 23 (`signoff`) |
-| Lane hold, extracted, both modes | no violation | +43.8 ps SS, +26.3 ps TT, +6.3 ps FF | 23 (`signoff`) |
+| Core clock, lane setup at SS with 5% OCV, extracted | 850 MHz (1,176 ps) | lane +7.1 ps (func), +6,620.6 ps (shift) (estimates, typical-only SRAM views) | 23 (`signoff`) |
+| Lane hold, extracted, both modes | no violation | +43.8 ps SS, +26.3 ps TT, +6.3 ps FF (estimates, typical-only SRAM views) | 23 (`signoff`) |
 | Top setup and hold, both modes, SS and FF, extracted | no violation | setup +14.7 ps SS, +105.1 ps TT, +154.3 ps FF (func; shift +744.6 ps SS); hold +17.6 ps SS, +12.2 ps TT, +3.0 ps FF (both modes); run 35: setup +6.1 ps, hold +5.0 ps FF | 36 (`signoff`) |
 | Flat timing across the hierarchy | no violation | func: setup -127.7 ps SS and hold -5.0 ps FF (both fail), hold +9.8 ps SS; shift: hold +30.2 ps SS, +7.1 ps FF (run 35: func setup -118.4 ps, hold +2.4 ps FF); run 39's unsigned layout: func setup -91.2 ps SS, hold -0.7 ps FF (both fail) | 36, 39 (`scripts/flat_timing.py`) |
 | Slew against Liberty's limit on both levels' cells, flat | no pin over 320 ps | 1,409 pins over at SS and 1,245 at FF (fail): lanes' first cells behind the top's broadcast nets, up to 1,680 ps; 2 at the top, up to 349.5 ps; run 39's unsigned layout on the views over input slew: 45 at SS and 25 at FF (fail), up to 424.1 ps | 37 (`scripts/flat_timing.py` of 07dfe75 on run 36's layout; the same in run 37's `make signoff`), 39 |
@@ -92,16 +92,16 @@ The specification's targets and the measured results are listed below.
 | SLVT share | at most 32% | lane 0.4%, top 1.3%, routed | 23, 36 (own clock-tree check) |
 | Lane starting utilization | 52% | 52.9% after the scan swap | 13 |
 | Spine and channels | at most 12 um | 11.88 um spine, 11.95 um channels | 16 (`make check-floorplan`) |
-| Static IR drop | 0.4% lane, 1.6% top | lane 0.331% (2.31 mV); top 1.52% (10.6 mV, VSS), VDD 0.93% | 23, 36 (`signoff`) |
+| Static IR drop | 0.4% lane, 1.6% top | lane 0.331% (2.31 mV); top 1.52% (10.6 mV, VSS), VDD 0.93% (estimates, typical-only SRAM views) | 23, 36 (`signoff`) |
 | Router and sign-off DRC | none | lane 0 and 0; top 0 and 0 (run 36's first stage run without its marker round: 4 router markers) | 23, 36 |
-| Power (workload) | reported | lane 22.19 mW; top with its eight lanes 179.39 mW | 23, 36 (`signoff`) |
+| Power (workload) | reported | lane 22.19 mW; top with its eight lanes 179.39 mW (estimates, typical-only SRAM views) | 23, 36 (`signoff`) |
 | Top clock after global routing (SS) | | sinks 477.6 to 637.0 ps before padding, 588.9 to 647.9 ps after; setup -102.8 ps, hold -22.4 ps SS and -77.5 ps FF after four repair passes and a full route; detailed route setup -67.1 ps, hold -32.2 ps SS, 0 markers in 17.3 min | 34 (flow) |
 | Top ECO stage (flow's extraction) | | three routed rounds on run 34's route: 13 clock buffers, 20 slow-net cuts, lane pads, 159 hold buffers, 604 nets routed again, 32 threshold-voltage swaps; setup -67.8 to +6.1 ps SS, hold -50.4 to +5.0 ps FF, 367 to 56 pins over slew or capacitance, 0 router markers | 35 (flow) |
 | Top tuning stage (flow's extraction) | | on run 35's ECO checkpoint: 4 chains of 7 BUFx4 for late port registers, 67 buffers on 35 slow nets, then 2 buffers, 4 swaps and 31 hold buffers, then 2 repeaters moved off the router's markers; setup +6.1 to +14.7 ps SS, hold +5.0 to +3.0 ps FF, 57 to 0 pins over slew or capacitance, 4 to 0 router markers, 51 minutes | 36 (flow) |
 | Top on the lane views over input slew (flow) | | placement: 1,229 buffers on 417 nets, setup +71.6 ps; global route: setup -299.6 ps before repair, -70.0 ps after one pass (the second stopped on GRT-0228), hold -140.6 ps SS and -122.2 ps FF, overflow 0; detailed route stopped in its 26th iteration, counted from 0 (markers 14,320 after the 0th, 1,268 after the 3rd, 239 after the 24th, 1,482 after the 25th); not finished | 38 (flow, 61fa37c to d05f8e5) |
 | Top placed at a target density of 0.40 (flow) | | global route: setup -277.2 ps before repair, -112.6 ps after one pass (the second stopped on GRT-0228), hold -115.4 ps SS and -100.9 ps FF, overflow 0; the spine's densest 30 um at 70% of its rows (run 38: 93%); detailed route 0 markers after its 8th iteration, 16.5 min; ECO: three rounds, 1,504 hold buffers, 3,348 nets routed again, setup -137.9 to -157.1 ps SS, hold -95.6 to +3.5 ps FF, 117 pins over slew or capacitance, 3 router markers, 1 h 34 min; tuning: setup -57.6 ps SS, hold +5.0 ps FF, 23 pins over, 1 marker, 42 min; sign-off SIGNOFF FAIL (26 passed; slack -55.7 ps, 23 lane pins over slew, one M3 spacing, record) | 39 (flow, eda0073, scratch clone; `signoff` on its layout) |
 | Top tuning stage on run 39's ECO checkpoint (flow) | | hold-buffer repeaters swapped (78), lane pins in the slow-net repair (75 nets, 161 buffers); after rounds 1 to 4: setup -72.4, -121.2, -26.1, -29.3 ps SS, hold -40.2, +4.7, +5.0, +5.0 ps FF, 0, 2, 0, 0 pins over slew or capacitance; round 5 crashed in `repair_timing`; run 40 without the lane pins: -61.2, -101.9, -31.4, -28.3 ps, 23, 24, 23, 22 pins | 41, 40 (flow, working trees before 9abca9d) |
-| Top finished with 9abca9d's tuning stage (flow, `signoff`, own checks) | | tuning rounds as run 41's, then the marker round: setup -123.2 ps SS, hold +4.8 ps FF, 4 pins over, 2 markers; `signoff`: SIGNOFF OPEN (26 passed; slack -123.2 ps, 4 pins over slew up to 936.9 ps, two M3 spacings, record open); IR 1.52% VSS, 0.91% VDD; 179.82 mW; flat timing func setup -135.8 ps SS, hold -1.6 ps FF, 17 and 5 pins over (fail); clk skew 198.6 ps SS, pclk 140.8 ps, lanes 1 and 5 at 43.5 ps (fail); correlation 33.8%, 37.0%, 60.6% (fail) | 42 (9abca9d, scratch clone; `signoff` in the main checkout at 5506840) |
+| Top finished with 9abca9d's tuning stage (flow, `signoff`, own checks) | | tuning rounds as run 41's, then the marker round: setup -123.2 ps SS, hold +4.8 ps FF, 4 pins over, 2 markers; `signoff`: SIGNOFF OPEN (26 passed; slack -123.2 ps, 4 pins over slew up to 936.9 ps, two M3 spacings, record open); IR 1.52% VSS, 0.91% VDD, 179.82 mW (estimates, typical-only SRAM views); flat timing func setup -135.8 ps SS, hold -1.6 ps FF, 17 and 5 pins over (fail); clk skew 198.6 ps SS, pclk 140.8 ps, lanes 1 and 5 at 43.5 ps (fail); correlation 33.8%, 37.0%, 60.6% (fail) | 42 (9abca9d, scratch clone; `signoff` in the main checkout at 5506840) |
 | Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 42.8 ps SS, 37.4 ps FF; top clk 166.5 ps SS, 155.7 ps FF, insertion 593.3 to 759.8 ps SS, pclk 98.8 ps SS (both fail); the lanes within -20.7 to +15.7 ps of the top's mean (pass); run 39's unsigned layout: clk 196.9 ps SS, pclk 142.7 ps SS, lanes 1 and 5 at 43.5 ps from the mean (fail) | 23, 36, 39; lane at SS from 37's `make signoff` on run 23's layout (`check_clock_tree.tcl`) |
 | Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.904, M3 1.155, M4 0.946, M6 0.767, M7 0.976; 48.4%, 55.5%, 70.5% against the extraction after the ECO and tuning rounds (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm); run 39's unsigned layout: 35.1%, 38.1%, 58.9%, M3 1.545, M6 0.760 (fail) | 23, 36, 39 (`correlation.py`) |
 | Scan shift through every chain | every chain | lane 4 of 4 (9 of 9 checks), top 40 of 40 | 23, 35 (`check_scan_shift.py`) |
