@@ -32,18 +32,28 @@ ifeq ($(RTL_FILES),)
 endif
 
 SETTINGS   := flow/settings/$(LEVEL).tcl
+
+# A braced list set on one line of the level's settings file
+setting = $(shell awk '$$1 == "set" && $$2 == "$(1)" { sub(/^[^{]*[{]/, ""); sub(/[}].*$$/, ""); print; found = 1 } END { exit !found }' $(SETTINGS) || echo MISSING)
+
+FLOW_STAGES := $(call setting,flow_stages)
+FLOW_BLOCKS := $(call setting,flow_blocks)
+ifneq ($(filter MISSING,$(FLOW_STAGES) $(FLOW_BLOCKS)),)
+  $(error $(SETTINGS) must set flow_stages and flow_blocks)
+endif
+ifneq ($(firstword $(FLOW_STAGES)),2_floorplan)
+  $(error flow_stages in $(SETTINGS) must begin with 2_floorplan)
+endif
 SDC_FILES  := $(wildcard constraints/$(LEVEL)_*.sdc)
 FLOW_LIB   := $(wildcard flow/lib/*.tcl)
 STAGE_LIB  := $(wildcard flow/stages/[!0-9]*)
 PIN_FILES  := $(wildcard flow/pins/*)
 COMMON     := $(TECH) $(FLOW_LIB) $(SETTINGS)
 
-# The top places the lane from its abstract
-LANE_VIEWS := build/rpo_lane/rpo_lane.lef build/rpo_lane/rpo_lane_slow.lib \
-              build/rpo_lane/rpo_lane_typical.lib build/rpo_lane/rpo_lane_fast.lib
-ifeq ($(LEVEL),cerise_rpo)
-  BLOCK_VIEWS := $(LANE_VIEWS)
-endif
+# A level places its hardened blocks from their abstracts
+BLOCK_VIEWS := $(foreach block,$(FLOW_BLOCKS),build/$(block)/$(block).lef \
+                 $(foreach corner,slow typical fast,build/$(block)/$(block)_$(corner).lib))
+BLOCK_GDS   := $(foreach block,$(FLOW_BLOCKS),build/$(block)/6_final.gds)
 
 # ============================================================================
 # Content stamps
@@ -117,16 +127,10 @@ taps:
 # Back end
 # ============================================================================
 
-STAGES := 2_floorplan 3_pdn 4_place 5_cts 6_grt 7_route 7_eco 7_tune
-
-# The top finishes from its tuning stage, the lane from its ECO stage
-ifeq ($(LEVEL),cerise_rpo)
-  FINISH_FROM := 7_tune
-  BLOCK_GDS   := build/rpo_lane/6_final.gds
-else
-  FINISH_FROM := 7_eco
-  BLOCK_GDS   :=
-endif
+# The level's stages run in the order of its settings, and the finish stage
+# takes the last one's checkpoint
+STAGES      := $(FLOW_STAGES)
+FINISH_FROM := $(lastword $(STAGES))
 
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
@@ -138,13 +142,8 @@ eco:       $(BUILD)/7_eco.odb
 tune:      $(BUILD)/7_tune.odb
 finish:    $(BUILD)/6_final.odb
 
-$(STAMPS)/3_pdn.hash:   $(BUILD)/2_floorplan.odb
-$(STAMPS)/4_place.hash: $(BUILD)/3_pdn.odb
-$(STAMPS)/5_cts.hash:   $(BUILD)/4_place.odb
-$(STAMPS)/6_grt.hash:   $(BUILD)/5_cts.odb
-$(STAMPS)/7_route.hash: $(BUILD)/6_grt.odb
-$(STAMPS)/7_eco.hash:   $(BUILD)/7_route.odb $(wildcard flow/settings/$(LEVEL)_eco.tcl)
-$(STAMPS)/7_tune.hash:  $(BUILD)/7_eco.odb $(wildcard flow/settings/$(LEVEL)_tune.tcl)
+PREVIOUS :=
+$(foreach stage,$(STAGES),$(if $(PREVIOUS),$(eval $(STAMPS)/$(stage).hash: $(BUILD)/$(PREVIOUS).odb))$(eval PREVIOUS := $(stage)))
 $(STAMPS)/8_finish.hash: $(BUILD)/$(FINISH_FROM).odb $(BLOCK_GDS)
 
 $(addprefix $(BUILD)/,$(addsuffix .odb,$(STAGES))): $(BUILD)/%.odb: $(STAMPS)/%.hash
@@ -155,7 +154,7 @@ $(addprefix $(BUILD)/,$(addsuffix .odb,$(STAGES))): $(BUILD)/%.odb: $(STAMPS)/%.
 
 $(BUILD)/6_final.odb: $(STAMPS)/8_finish.hash
 	@mkdir -p $(LOGS) $(BUILD)/reports
-	FINISH_FROM=$(FINISH_FROM) openroad -exit -no_init -threads $(THREADS) flow/stages/8_finish.tcl \
+	openroad -exit -no_init -threads $(THREADS) flow/stages/8_finish.tcl \
 	  > $(LOGS)/8_finish.log 2>&1 || { tail -n 30 $(LOGS)/8_finish.log; exit 1; }
 
 # Views of a level for the level above and for hand-off, one corner a session
@@ -171,9 +170,9 @@ $(VIEWS) &: $(STAMPS)/abstract.hash
 	ABSTRACT_FROM=$(ABSTRACT_FROM) openroad -exit -no_init -threads $(THREADS) flow/stages/abstract.tcl \
 	  > $(LOGS)/abstract.log 2>&1 || { tail -n 30 $(LOGS)/abstract.log; exit 1; }
 
-ifeq ($(LEVEL),cerise_rpo)
-$(LANE_VIEWS):
-	@echo "$@ is missing: run make LEVEL=rpo_lane abstract first"
+ifneq ($(BLOCK_VIEWS),)
+$(BLOCK_VIEWS) $(BLOCK_GDS):
+	@echo "$@ is missing: build that block's finish and abstract first"
 	@exit 1
 endif
 

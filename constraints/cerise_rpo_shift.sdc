@@ -25,8 +25,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode holds the scan enable high, which also opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its change between shift and
+# capture is timed at the SE and clock-gate pins against the shift period
 
 # Shift mode bypasses both reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
@@ -113,6 +113,11 @@ set_input_delay  {*}$pclk_outside -min 0   $apb_test_inputs
 set_output_delay {*}$pclk_outside -max 3000 $apb_test_outputs
 set_output_delay {*}$pclk_outside -min 0   $apb_test_outputs
 
+# The tester drives scan_en in the window of each shift clock, so the pclk
+# chain's SE pins and clock gates time it from pclk
+set_input_delay  {*}$pclk_outside -max 3000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$pclk_outside -min 0    -add_delay [get_ports scan_en]
+
 # ----------------------------------------------------------------------------
 # Crossings between clk and pclk
 # ----------------------------------------------------------------------------
@@ -127,3 +132,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 1176.47 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Asynchronous clocks, no hold relation from pclk to clk
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# scan_en is timed into each domain from that domain's own window above, so
+# its launch from the other clock is no crossing
+set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]

@@ -20,8 +20,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode holds the scan enable high, which also opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its change between shift and
+# capture is timed at the SE and clock-gate pins against the shift period
 
 # Shift mode holds test mode high, as the top does
 set_case_analysis 1 [get_ports test_mode]

@@ -19,8 +19,12 @@ removes cells from use or tightens a limit. Its procedures
 which ``tech.tcl`` sources from the project root.
 
 Synthesis runs ``flow/synth/synth.tcl`` and the constraints are in
-``constraints/``. Values that differ between the levels are kept in
-``flow/settings/rpo_lane.tcl`` and ``flow/settings/cerise_rpo.tcl``.
+``constraints/``. Every choice that differs between the levels is kept in one
+settings file a level, ``flow/settings/rpo_lane.tcl`` and
+``flow/settings/cerise_rpo.tcl``. Each file lists the level's back-end stages
+in order (``flow_stages``) and the hardened blocks that it places from their
+views (``flow_blocks``), and the Makefile reads both. The lane ends with its
+ECO stage and the top with its tuning stage.
 
 2 Views and corners
 ===================
@@ -228,7 +232,7 @@ arrive over 40 ps after their clock's mean behind a chain of clock buffers
 from their clock gate's output. Later rounds repair slew, setup and hold on
 each extraction as the ECO stage's rounds do, and a marker round moves the
 stage's repeaters on nets named in the router's last markers to their sinks
-(``flow/settings/cerise_rpo_tune.tcl``, run 36).
+(the top's settings, run 36).
 
 The lanes' Liberty views are written by ``write_timing_model``, which gives
 each input one setup and one hold value taken at the slew that the session's
@@ -329,18 +333,27 @@ and ties, FIR_TAPS = 12 comes nearest the lane's estimate of 25,000 cells
 --------------------
 
 Each level has a functional and a shift SDC, in ps and fF. ``func`` holds
-``scan_en`` and ``test_mode`` at 0 and ``shift`` holds both at 1, where both
-clocks run at 10 ns. Setup uncertainty is 35 ps on clk and 150 ps on pclk,
+``scan_en`` and ``test_mode`` at 0. ``shift`` holds ``test_mode`` at 1 and
+leaves ``scan_en`` free, and both clocks run at 10 ns there. Setup uncertainty is 35 ps on clk and 150 ps on pclk,
 hold uncertainty 10 ps. Cells and nets are derated by 5% early and late. Every
 input is driven by BUFx4 and every output carries 10 fF. Port delays count
 from the mean clock arrival (``at_mean_arrival``), and the clocks become
 propagated once ``clock_tree_built`` is set.
 
+Sign-off times ``scan_en`` in shift mode, at the SE pins of the scan flops
+and the test-enable pins of the clock gates, against the 10 ns period and the
+tester's window of 3,000 ps. Its change between shift and capture is
+therefore checked for setup and hold on both clocks. At the top the tester
+drives it in the window of each clock, so its paths into the clk and pclk
+domains start from that domain's own input delay, and its launch from the
+other clock is a false path.
+
 The flow stages read the functional SDC and then lift the case analysis on
 ``scan_en`` and cut only its setup paths. Held at a constant, the enable
 would be left unbuffered by repair (4,120 SE pins in the lane) and the shift
-paths would get no hold repair. Its setup is judged in shift mode, where the
-period is 10 ns. The Liberty views are written from the SDC as it stands.
+paths would get no hold repair. The Liberty views are written from the
+functional SDC with ``scan_en`` free, so that a lane's view carries the
+setup and hold of its ``scan_en`` pin for the top's shift mode.
 
 8.2 Top-level ports
 -------------------
@@ -410,11 +423,12 @@ default) or ``cerise_rpo``, and OpenROAD runs with ``THREADS`` threads
    ``route``             ``build/<level>/7_route.odb``
    ``eco``               ``build/<level>/7_eco.odb``, slew, setup and hold repaired on
                          extracted parasitics
-   ``tune``              ``build/cerise_rpo/7_tune.odb``, the top's slow nets and
-                         late port registers mended, then repaired as in ``eco``
-   ``finish``            ``build/<level>/6_final.odb``, its SPEF and GDS (written
-                         without header dates, so that the same layout gives the
-                         same file)
+   ``tune``              ``build/<level>/7_tune.odb``, slow nets and late port
+                         registers mended, then repaired as in ``eco``
+   ``finish``            ``build/<level>/6_final.odb`` from the last of the
+                         level's stages, its SPEF and GDS (written without
+                         header dates, so that the same layout gives the same
+                         file)
    ``abstract``          the level's LEF and Liberty views, one corner a session
    ``handoff``           GDS, LEF, Liberty, netlist, SPEF and SDC in
                          ``build/handoff/<level>/``

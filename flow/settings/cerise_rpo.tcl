@@ -3,6 +3,16 @@
 # ============================================================================
 
 # ============================================================================
+# Stages
+# ============================================================================
+
+# Back-end stages in order, the last of which the finish stage takes
+set flow_stages {2_floorplan 3_pdn 4_place 5_cts 6_grt 7_route 7_eco 7_tune}
+
+# Hardened blocks, placed and timed from their own builds' views
+set flow_blocks {rpo_lane}
+
+# ============================================================================
 # Technology
 # ============================================================================
 
@@ -29,11 +39,13 @@ set synth_keep_registers {*g_column*.weight *u_replay.word_replay}
 # ============================================================================
 
 set sdc_file   constraints/cerise_rpo_func.sdc
-set block_lefs {build/rpo_lane/rpo_lane.lef}
-array set block_libs {
-  slow    {build/rpo_lane/rpo_lane_slow.lib}
-  fast    {build/rpo_lane/rpo_lane_fast.lib}
-  typical {build/rpo_lane/rpo_lane_typical.lib}
+set block_lefs {}
+array set block_libs {slow {} fast {} typical {}}
+foreach block $flow_blocks {
+  lappend block_lefs build/$block/$block.lef
+  foreach corner {slow fast typical} {
+    lappend block_libs($corner) build/$block/${block}_$corner.lib
+  }
 }
 
 # Two rows of four lanes around the spine, derived in the floorplan
@@ -276,6 +288,139 @@ set route_threads       10
 set route_end_iteration 64
 
 # ============================================================================
+# ECO
+# ============================================================================
+
+# Legalized freely, the first round of run 20's ECO (variant C) moved enough
+# neighbours of its 1,446 hold buffers to route 8,677 of the top's 17,031
+# nets again. With the unchanged cells held in place, 4,848 nets were routed
+# again, and the detailed router still began that round with 18,733 markers.
+set eco_hold_placed 1
+
+# One such round took 17 minutes of incremental global routing and then a
+# detailed route of about the length of the first one (run 20, variant C),
+# so the top ran one round. In run 21 that round's router fell to 6
+# markers and then stalled in its 49th iteration.
+
+# The router's markers stood at 6 from about the 20th iteration of that
+# round, so the top's ECO route stops after 30 iterations and leaves what
+# remains to the DRC count.
+set eco_route_end_iteration 30
+
+# On the routed top the global router counts the wires of the unchanged nets
+# against its resources (M2 11% below the global-routing stage), so its
+# incremental route never cleared its overflow and was stopped after
+# 2 h 10 min (run 29). Allowed to stop with congestion, it finished in 29 s,
+# but the detailed router still held 1,787 markers after 12 iterations
+# (run 29, scratch). The top lets its incremental global route end with
+# congestion and leaves the rest to the detailed router. A scratch round on
+# run 34's route (1,041 new cells, 2,136 nets routed again) took 65 s of
+# global routing.
+set eco_round_limit         3
+set eco_grt_allow_congestion 1
+
+# What the detailed route leaves is mended by threshold-voltage swaps
+# between masters of the same size and pin shapes, which need no routing.
+# On run 32's route, one NOR2xp67 on the worst path taken from LVT to SLVT
+# raised setup from -100.5 to -95.6 ps on the flow's extraction (scratch).
+set eco_vt_swap 1
+
+# The port budgets of the top's SDC count from the clock arrivals, so the
+# SDC is read again once the SPEF is in (see 7_eco.tcl)
+set eco_sdc_after_spef 1
+
+# Clock nets: sinks over 150 ps of slew at SS, and register clock pins over
+# 55 ps (sign-off's limit is 60 ps at TT, where run 34's worst pin read
+# 86.6 ps against 92.5 ps at SS), get a buffer of their own; repeaters
+# stand 50 um apart
+set eco_clock_slew_ps     150
+set eco_clock_pin_slew_ps 55
+set eco_clock_segment_um  50
+
+# Each lane's clock pin is delayed until the hold slack of the paths that it
+# launches reaches 12 ps at FF, keeping 20 ps of setup on them at SS; in a
+# scratch session on run 34's extraction four buffers a lane took those
+# paths from -50.4 ps to +5.1 ps or more, with setup of 25.7 ps or more
+set eco_block_pad_hold_ps  12
+set eco_block_pad_setup_ps 20
+set eco_block_pad_max      8
+
+# The top's ECO stage reads its SPEF and SDC as sign-off does, and on run
+# 34's route read the same worst hold at FF (-50.4 ps) and setup within
+# 0.7 ps. It repairs hold with 5 ps where the stage's default is 15 ps,
+# which gave 1,041 new cells in a scratch round on run 34 (1,426 endpoints
+# below 15 ps at FF, 567 below 5 ps), and needs another round below 2 ps.
+set eco_hold_margin_ps 5
+set eco_hold_target_ps 2
+
+# The nets that the router's last markers name are routed again up to
+# twice. Freeing the unchanged cells within 3 um of each changed one freed
+# 7,271 cells in a scratch round and its incremental global route ran for
+# 27 minutes without finishing, so every unchanged cell stays held.
+set eco_free_radius_um  0
+set eco_marker_reroutes 2
+
+# Buffered signal nets whose sinks exceed 290 ps of slew at SS (Liberty's
+# limit is 320 ps) are cut with copies of their drivers in the first round
+set eco_split_slew_ps 290
+
+# ============================================================================
+# Tuning
+# ============================================================================
+
+# One round of the stage's own edits, then up to three repair rounds on the
+# extraction. Run 39's three rounds read -147.2, -358.8 and -57.6 ps of
+# setup at SS and 24, 58 and 23 pins over slew: each repair round mended
+# most of what the last one's estimates had left, and the limit ended the
+# stage with misses still falling. With a limit of 5, runs 40 and 41 read
+# -31.4 and -26.1 ps after the third round and changed 2 and 4 nets in the
+# fourth (-28.3 and -29.3 ps), and run 41's fifth round crashed in
+# repair_timing (signal 11 in its buffer removal), so the limit is 4.
+set tune_round_limit 4
+
+# Hold buffers that repair_design took as long-wire repeaters become BUFx4
+# of the same threshold voltage in the first round (78 on run 39's ECO
+# checkpoint, 81 in its final layout, six of them on its worst path; see
+# 7_tune.tcl)
+set tune_hold_repeater_swap BUFx4
+
+# Slow signal nets. Liberty's slew limit is 320 ps. On run 35's layout,
+# sign-off read 19 pins over it at SS and 49 at FF: the sinks of two
+# scan-enable nets of 47 and 48 flops (up to 346 ps), six nets from replay
+# flops to gates 110 um away (up to 426 ps), and two HB1xp67 repeaters
+# driving 85 um of wire (up to 411 ps). Sinks over 280 ps are mended.
+set tune_slew_ps      280
+set tune_group_sinks  12
+set tune_segment_um   35
+set tune_buffer       BUFx4_ASAP7_75t_L
+
+# Registers at ports. Sign-off allows 5% of the period (58.8 ps) from the
+# mean; on run 35 four registers at the end of the capture gate's branch
+# read up to 89.2 ps after it at FF (80.0 ps at SS). Registers over 40 ps at
+# SS get a chain of their own, aimed 30 ps before the mean while unrouted:
+# this session's registers at ports (58 on run 35, found from timing paths)
+# are fewer than sign-off's (163), and their mean at SS read 641.1 ps where
+# sign-off's read 610.5 ps. In a dry session on run 35, chains of 8 BUFx4
+# from the capture gate's output put the four unrouted at 652.6 ps.
+set tune_port_clocks      {clk}
+set tune_port_late_ps     40
+set tune_port_target_ps   30
+set tune_port_stage_ps    25
+set tune_port_segment_um  20
+set tune_port_max_buffers 14
+set tune_port_setup_ps    10
+
+# Repair rounds as in the ECO stage
+set tune_hold_margin_ps  5
+set tune_hold_target_ps  2
+set tune_setup_target_ps 3
+set tune_route_end_iteration 30
+
+# Repeaters of this stage on the nets of the router's last markers are moved
+# to their sinks once, and their nets routed again (see 7_tune.tcl)
+set tune_marker_rounds 1
+
+# ============================================================================
 # Finish
 # ============================================================================
 
@@ -287,5 +432,8 @@ set final_fill_cells {
 }
 
 # The lanes bring their own layout, in which the SRAMs are empty cells
-set block_gds       {build/rpo_lane/6_final.gds}
+set block_gds {}
+foreach block $flow_blocks {
+  lappend block_gds build/$block/6_final.gds
+}
 set gds_empty_cells {fakeram_256x128 fakeram7_64x256}

@@ -37,19 +37,13 @@ set_thread_count $route_threads
 
 # A level may hold its unchanged cells in place while a round's new and
 # resized cells are legalized, and may run fewer rounds or router
-# iterations. Its choices stand in
-# flow/settings/LEVEL_eco.tcl, which the Makefile hashes into this stage's
-# stamp only.
-set eco_round_limit 3
-set eco_hold_placed 0
-set eco_route_end_iteration $route_end_iteration
-set eco_grt_allow_congestion 0
-set eco_sdc_after_spef 0
-set eco_free_radius_um 0
-set eco_settings flow/settings/${level}_eco.tcl
-if {[file exists $eco_settings]} {
-  source $eco_settings
-}
+# iterations
+setting_default eco_round_limit          3
+setting_default eco_hold_placed          0
+setting_default eco_route_end_iteration  $route_end_iteration
+setting_default eco_grt_allow_congestion 0
+setting_default eco_sdc_after_spef       0
+setting_default eco_free_radius_um       0
 
 # The kit has one set of extraction rules, so both corners read one SPEF
 proc read_extraction {spef} {

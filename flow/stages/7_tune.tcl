@@ -11,15 +11,9 @@
 # 89.2 ps at FF against 58.8). This stage starts from the ECO stage's
 # checkpoint and extraction, mends both with edits of its own, routes the
 # nets that the edits touched and extracts again, then repairs timing in
-# rounds on each extraction. A level that runs it gives its choices in
-# flow/settings/LEVEL_tune.tcl.
+# rounds on each extraction.
 
 source flow/stages/setup.tcl
-
-set tune_settings flow/settings/${level}_tune.tcl
-if {![file exists $tune_settings]} {
-  error "7_tune: $tune_settings is missing"
-}
 
 # Each round starts a session of its own on the last round's checkpoint and
 # extraction, as the ECO stage's rounds do. The stage's first session holds
@@ -77,26 +71,25 @@ set_dont_use $dont_use_cells
 set_dont_use $route_barred_cells
 set_thread_count $route_threads
 
-# Defaults; the level's file sets them all
-set tune_round_limit       2
-set tune_slew_ps           280
-set tune_group_sinks       12
-set tune_segment_um        35
-set tune_buffer            BUFx4_ASAP7_75t_L
-set tune_port_late_ps      40
-set tune_port_target_ps    10
-set tune_port_clocks       {}
-set tune_port_segment_um   20
-set tune_port_stage_ps     25
-set tune_port_max_buffers  8
-set tune_port_setup_ps     10
-set tune_hold_margin_ps    5
-set tune_hold_target_ps    2
-set tune_setup_target_ps   3
-set tune_route_end_iteration $route_end_iteration
-set tune_marker_rounds     0
-set tune_hold_repeater_swap {}
-source $tune_settings
+# Defaults, which the level's settings replace
+setting_default tune_round_limit         2
+setting_default tune_slew_ps             280
+setting_default tune_group_sinks         12
+setting_default tune_segment_um          35
+setting_default tune_buffer              BUFx4_ASAP7_75t_L
+setting_default tune_port_late_ps        40
+setting_default tune_port_target_ps      10
+setting_default tune_port_clocks         {}
+setting_default tune_port_segment_um     20
+setting_default tune_port_stage_ps       25
+setting_default tune_port_max_buffers    8
+setting_default tune_port_setup_ps       10
+setting_default tune_hold_margin_ps      5
+setting_default tune_hold_target_ps      2
+setting_default tune_setup_target_ps     3
+setting_default tune_route_end_iteration $route_end_iteration
+setting_default tune_marker_rounds       0
+setting_default tune_hold_repeater_swap  {}
 
 if {$round == 0} {
   set setup_before [sta::worst_slack -max -corner slow]

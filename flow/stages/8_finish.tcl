@@ -25,13 +25,7 @@ if {[info exists ::env(CORNER)]} {
 }
 
 file delete -force $build_dir/6_final.odb $build_dir/6_final.def $build_dir/6_final.gds
-# The top finishes its tuning stage's checkpoint, the lane its ECO stage's
-# (FINISH_FROM, set by the Makefile)
-set finish_from 7_eco
-if {[info exists ::env(FINISH_FROM)]} {
-  set finish_from $::env(FINISH_FROM)
-}
-open_checkpoint $finish_from
+open_checkpoint [lindex $flow_stages end]
 
 # ----------------------------------------------------------------------------
 # Filler cells

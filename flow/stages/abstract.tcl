@@ -44,6 +44,10 @@ read_constraints
 rename set_driving_cell {}
 rename set_driving_cell_in_sdc set_driving_cell
 
+# The views carry the setup and hold of the scan enable, which the level
+# above times in shift mode, so its case analysis is lifted
+unset_case_analysis [get_ports $scan_enable_port]
+
 if {[regexp {^([0-9]+)_} $source_stage -> stage_number] && $stage_number >= 5} {
   set_propagated_clock [all_clocks]
 }

@@ -35,6 +35,18 @@ proc read_timing_views {corner} {
 }
 
 # ----------------------------------------------------------------------------
+# Stage defaults
+# ----------------------------------------------------------------------------
+
+# A stage's default gives way to the level's own setting
+proc setting_default {name value} {
+  upvar #0 $name setting
+  if {![info exists setting]} {
+    set setting $value
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Checkpoints
 # ----------------------------------------------------------------------------
 
@@ -217,9 +229,9 @@ proc read_constraints {} {
     error "$sdc_file: $warnings warnings while reading"
   }
 
-  # Both modes hold the scan enable by case analysis, so repair would never
+  # The functional SDC holds the scan enable at 0, so repair would never
   # buffer its net or mend hold on the shift paths. The stages free it and
-  # drop only its setup checks, which the shift mode's 10 ns period decides.
+  # drop only its setup checks, which sign-off times in shift mode.
   if {$free_scan_enable && [info exists scan_enable_port]} {
     set port [get_ports $scan_enable_port]
     unset_case_analysis $port
