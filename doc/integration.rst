@@ -52,7 +52,8 @@ Port budgets count from the mean clock arrival at the block's registers. The
 sample and result ports take 530 ps of input delay and 590 ps of output delay
 at 850 MHz, and APB takes 2.0 ns each way at 200 MHz. Every input is timed
 with a BUFx4_ASAP7_75t_L driver and every output with 10 fF. In shift mode
-every scan port takes 30% of the 10 ns period. The crossings between clk and
+every port takes 30% of the 10 ns period, and ``scan_en`` takes it on both
+clocks. The crossings between clk and
 pclk are bounded to 1.176 ns inside the block.
 
 4 Pins

@@ -335,8 +335,10 @@ completes and its result is sent. Later accesses see the core's real state.
 ---------
 
 There are two modes. In ``func`` the case analysis holds ``scan_en`` and
-``test_mode`` at 0. In ``shift`` it holds both at 1, and both clocks run at
-100 MHz.
+``test_mode`` at 0. In ``shift`` it holds ``test_mode`` at 1 and both clocks
+run at 100 MHz. ``scan_en`` is left free there, so that its change between
+shift and capture is timed at every scan flop and clock gate against both
+clocks.
 
 7 Physical plan
 ===============
