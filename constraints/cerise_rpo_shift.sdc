@@ -113,9 +113,8 @@ set_input_delay  {*}$pclk_outside -min 0   $apb_test_inputs
 set_output_delay {*}$pclk_outside -max 3000 $apb_test_outputs
 set_output_delay {*}$pclk_outside -min 0   $apb_test_outputs
 
-# The tester drives scan_en in the window of each shift clock, so the pclk
-# chain's SE pins and clock gates time it from pclk
-set_input_delay  {*}$pclk_outside -max 3000 -add_delay [get_ports scan_en]
+# scan_en also reaches the pclk chain's SE pins and clock gates, whose hold
+# is checked from pclk's own edge
 set_input_delay  {*}$pclk_outside -min 0    -add_delay [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
@@ -133,7 +132,7 @@ set_max_delay 1176.47 -ignore_clock_latency -from [get_clocks pclk] -to [get_clo
 # Asynchronous clocks, no hold relation from pclk to clk
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# scan_en is timed into each domain from that domain's own window above, so
-# its launch from the other clock is no crossing
-set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# The tester's 3,000 ps window alone exceeds the functional crossing bound,
+# so the setup of scan_en at the pclk domain's SE and clock-gate pins is
+# bounded by one shift period from clk's edge
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]

@@ -343,10 +343,13 @@ propagated once ``clock_tree_built`` is set.
 Sign-off times ``scan_en`` in shift mode, at the SE pins of the scan flops
 and the test-enable pins of the clock gates, against the 10 ns period and the
 tester's window of 3,000 ps. Its change between shift and capture is
-therefore checked for setup and hold on both clocks. At the top the tester
-drives it in the window of each clock, so its paths into the clk and pclk
-domains start from that domain's own input delay, and its launch from the
-other clock is a false path.
+therefore checked for setup and hold on both clocks. At the top its input
+delay counts from clk. Into the pclk domain its hold is checked from a
+minimum input delay on pclk, and its setup is bounded by one shift period
+(``set_max_delay 10000``), because the window alone exceeds the functional
+crossing bound of 1,176.47 ps. That bound is longer than the specification's
+longest ``set_max_delay`` of 1.17647 ns, which was written for the functional
+crossings, so sign-off's SDC check fails on it in shift mode.
 
 The flow stages read the functional SDC and then lift the case analysis on
 ``scan_en`` and cut only its setup paths. Held at a constant, the enable
