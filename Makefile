@@ -33,8 +33,8 @@ endif
 
 SETTINGS   := flow/settings/$(LEVEL).tcl
 
-# A braced list set on one line of the level's settings file
-setting = $(shell awk '$$1 == "set" && $$2 == "$(1)" { sub(/^[^{]*[{]/, ""); sub(/[}].*$$/, ""); print; found = 1 } END { exit !found }' $(SETTINGS) || echo MISSING)
+# A word or a braced list set on one line of the level's settings file
+setting = $(shell awk '$$1 == "set" && $$2 == "$(1)" { $$1 = ""; $$2 = ""; gsub(/[{}]/, ""); print; found = 1 } END { exit !found }' $(SETTINGS) || echo MISSING)
 
 FLOW_STAGES := $(call setting,flow_stages)
 FLOW_BLOCKS := $(call setting,flow_blocks)
@@ -45,6 +45,14 @@ ifneq ($(firstword $(FLOW_STAGES)),2_floorplan)
   $(error flow_stages in $(SETTINGS) must begin with 2_floorplan)
 endif
 SDC_FILES  := $(wildcard constraints/$(LEVEL)_*.sdc)
+
+# The stages read only the SDC files that the settings name, so a change to
+# another mode's SDC, which only sign-off and the own checks read, reruns no
+# stage
+STAGE_SDC := $(sort $(call setting,sdc_file) $(call setting,abstract_sdc_file))
+ifneq ($(filter MISSING,$(STAGE_SDC)),)
+  $(error $(SETTINGS) must set sdc_file and abstract_sdc_file)
+endif
 FLOW_LIB   := $(wildcard flow/lib/*.tcl)
 STAGE_LIB  := $(wildcard flow/stages/[!0-9]*)
 PIN_FILES  := $(wildcard flow/pins/*)
@@ -77,11 +85,11 @@ build/tech/stamps/tech.hash: flow/tech/make_tech.tcl FORCE
 $(STAMPS)/1_synth.hash: flow/synth/synth.tcl designs/$(LEVEL).json $(RTL_FILES) $(COMMON) FORCE
 	$(write_stamp)
 
-$(STAMPS)/2_floorplan.hash: flow/stages/2_floorplan.tcl $(BUILD)/1_synth.v $(STAGE_LIB) $(PIN_FILES) $(BLOCK_VIEWS) $(SDC_FILES) $(COMMON) FORCE
+$(STAMPS)/2_floorplan.hash: flow/stages/2_floorplan.tcl $(BUILD)/1_synth.v $(STAGE_LIB) $(PIN_FILES) $(BLOCK_VIEWS) $(STAGE_SDC) $(COMMON) FORCE
 	$(write_stamp)
 
 # Every stage after the floorplan times the blocks by their views too
-$(STAMPS)/%.hash: flow/stages/%.tcl $(STAGE_LIB) $(SDC_FILES) $(COMMON) $(BLOCK_VIEWS) FORCE
+$(STAMPS)/%.hash: flow/stages/%.tcl $(STAGE_LIB) $(STAGE_SDC) $(COMMON) $(BLOCK_VIEWS) FORCE
 	$(write_stamp)
 
 # ============================================================================

@@ -453,7 +453,8 @@ Each stage script is ``flow/stages/<stage>.tcl`` and writes its log to
 is redone when the content of its inputs changes, never their dates. Its
 stamp in ``build/<level>/stamps/`` holds the SHA-256 of its script, the
 helpers in ``flow/stages`` and ``flow/lib``, ``tech.tcl``, the level's
-settings and SDC files, the pin lists and the previous checkpoint (for
+settings, the SDC files that the settings give the stages (``sdc_file`` and
+``abstract_sdc_file``), the pin lists and the previous checkpoint (for
 synthesis, the RTL files and the design JSON). A stamp is rewritten only when
 that hash changes, so a new checkout over an old build folder redoes only
 what changed, and an unchanged checkpoint stops the chain.
