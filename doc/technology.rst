@@ -445,7 +445,8 @@ default) or ``cerise_rpo``, and OpenROAD runs with ``THREADS`` threads
    ``check-cases``       every own check on its faulty input, which must fail
    ``signoff``           all of the above from RTL, then ``signoff run`` on both
                          levels
-   ``taps``              the lane's size for FIR_TAPS from 8 to 12
+   ``taps``              the size over the parameter that the settings name
+                         (the lane's FIR_TAPS, 8 to 12)
    ====================  ========================================================
 
 Each stage script is ``flow/stages/<stage>.tcl`` and writes its log to

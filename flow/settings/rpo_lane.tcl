@@ -27,6 +27,9 @@ set design_name      rpo_lane
 set synth_blackboxes {}
 set synth_delay_ps   850
 
+# make taps sizes the lane over the equalizer's accepted range
+set synth_size_parameter FIR_TAPS
+
 # ============================================================================
 # Floorplan
 # ============================================================================
