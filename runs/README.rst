@@ -719,6 +719,46 @@ commit, which holds the same sources.
      -
      - 2
      -
+   * - 43
+     - 8f1ed00
+     - rpo_lane
+     - rebuilt from RTL with the scan enable free in the views; ECO as run 23's
+     - +5.8
+     - 0
+     - FF +7.8
+     -
+     - 0
+     -
+   * - 43
+     - 47ed45d
+     - rpo_lane
+     - ``signoff --record``: SIGNOFF PASS, 27 passed (shift setup +5,292.9 ps at SS, ``scan_en`` to ``u_fir.line[66]/SE``)
+     - +7.1
+     -
+     - FF +6.3
+     -
+     - 0
+     - 26,557 at synthesis
+   * - 43
+     - fae9822
+     - cerise_rpo
+     - ``signoff --early`` on the placed top: SIGNOFF PARTIAL, ``sdc`` open on ``limits/shift`` (``set_max_delay`` 10 ns on ``scan_en`` into pclk)
+     -
+     -
+     -
+     -
+     -
+     - 13,389 placed
+   * - 43
+     - 8f1ed00, shift SDC of fae9822 from the detailed route on
+     - cerise_rpo
+     - rebuilt from RTL on the new lane views: as run 39 to the end of the ECO stage (-157.1 ps, FF +3.5 ps, 3 markers); tuning rounds 1 and 2 as run 41's (-72.4 and -121.2 ps); ended by the session's stop in round 3
+     - -121.2
+     -
+     - FF +4.7
+     - 0
+     - 3 (ECO)
+     -
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
@@ -786,6 +826,9 @@ Records:
   39's ECO checkpoint with the hold buffers used as repeaters swapped, the
   lanes' pins in its slow-net repair and more rounds, and a scratch build
   with the hold buffers barred from placement on.
+* ``43_scan_enable.rst``: run 43, the scan enable timed in shift mode at
+  both levels, one settings file a level, the lane rebuilt and signed off,
+  and the forms of the top's scan-enable constraint.
 
 A fourth clean CI run, at 8dd7550, passed all 12 steps in about 12 minutes,
 with coverage added to the function steps, a fifth, at af4ddb7, passed
@@ -830,3 +873,12 @@ round, session driver and four rounds), passed all 12 steps in about 16
 minutes, beside run 42.
 A twenty-ninth, at c69c5cc (the marker round's wider choice taken out),
 passed all 12 steps.
+A thirtieth, at 47ed45d (the scan enable free in shift mode, one settings
+file a level), passed 11 of 12 steps: the top's early sign-off failed
+``constrained`` on the false paths of 8f1ed00's shift SDC (run 43's record,
+section 2).
+A thirty-first, at 6fb935c (fae9822's shift SDC and its pending rows),
+passed all 12 steps in about 17 minutes, and a thirty-second, at 55d3386
+(stamps of the stages' own SDC files), passed all 12 in about 16 minutes.
+A thirty-third, at 39da82d (the sized parameter of ``make taps`` from the
+settings), passed all 12 in about 17 minutes.

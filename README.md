@@ -11,65 +11,39 @@ and OpenROAD Tcl flow, as eight hardened lanes (`rpo_lane`) and a top level
 
 <img src="runs/img/cerise_rpo_final_run36.png" width="560" alt="cerise_rpo finished in run 36: eight lanes in two rows around the spine, M7 over them">
 
-The lane (`rpo_lane`) has SIGNOFF PASS from the machine's `signoff`
-command: its sign-off run 23 gave SIGNOFF PASS, rebuilds at 28db357,
-ebb6899 and 78e0030 gave the same DEF, LEF, Liberty views and SPEF, and
-its sign-off on the GDS written without header dates (run 36, working tree
-of 7bdc6c7) gave SIGNOFF PASS with 28 checks passed. Rebuilt from RTL in a
-clean clone of 61fa37c (run 38), its checkpoints, DEF, GDS and LEF came
-out byte-identical to the ones signed off.
+The lane (`rpo_lane`) is signed off. Rebuilt from RTL at 8f1ed00 (run 43),
+it gave **SIGNOFF PASS rpo_lane with 27 checks passed** in both modes, and
+its figures were recorded. Its area, wire length, power and functional
+slacks equal those of run 23, its first SIGNOFF PASS. Since 8f1ed00 the
+shift mode leaves the scan enable free, so sign-off times it at every SE
+and clock-gate pin. Its path to `u_fir.line[66]/SE` is now the shift mode's
+worst setup (+5,292.9 ps at SS), and its worst hold is +35.7 ps at FF (own
+sta session on the flow's extraction of run 43).
 
-The top (`cerise_rpo`) is open at the head. Its last finished layout, run
-36, gave **SIGNOFF PASS cerise_rpo with 29 checks passed** (lock compared,
-`--record`; a second run at 3bf043c without `--record` gave 30), with setup
-+14.7 ps at SS, hold +3.0 ps at FF, no pin over slew or capacitance and 0
-router and DRC violations. That pass was judged on the lanes' earlier
-Liberty views, which timed each lane input by one number taken at zero slew
-and set no slew limit there. Flat timing read what sign-off could not: the
-top's broadcast nets brought up to 1.65 ns to the lanes' far pins, and the
-paths through them missed setup by 127.7 ps at SS once both levels' cells
-were timed (run 37). Since 61fa37c the lanes' views time setup and hold
-over the input's slew and carry the kit's 320 ps limit on every data input
-(run 38), so the top's resizer and sign-off's electrical check now see
-those pins. On the new views the top's flow rebuilds from its placement.
-Run 38 did that, and its detailed route did not converge in the spine,
-whose densest 30 um the cells covered to 93% of the rows after global
-routing. Run 39 placed the top at a target density of 0.40 instead of
-0.60 (eda0073): that stretch ended global routing at 70%, and the route
-reached 0 markers in 16.5 minutes. Its ECO and tuning stages then ended
-at setup -57.6 ps at SS (a sample input into the frontend, a scan input
-across the die into lane 4, and the frontend's fill counter into the
-replay unit's bus registers), hold +5.0 ps at FF, 23 lane pins over the slew limit and one
-router marker, and the finish read setup -55.7 ps. Sign-off of that
-layout gave SIGNOFF FAIL cerise_rpo with 26 checks passed, on slack
-(setup -55.7 ps at SS, 8 endpoints), electrical (23 lane pins over 320
-ps at SS, up to 421.8 ps), routing (one M3 spacing) and record (the new
-layout's area, slack and wire length against run 36's row); each of the
-four stands as a row in `signoff/pending` with its figures. Flat timing
-of it read setup -91.2 ps at SS, hold -0.7 ps at FF and 45 pins over the
-slew limit at SS, where run 36's read 1,409. 9abca9d then changed the
-tuning stage: the 78 hold buffers that `repair_design` had used as wire
-repeaters become BUFx4 in its first round, its slow-net repair counts the
-lanes' input pins, its marker round takes any buffer of a repair, and it
-runs four rounds, each in a session of its own. Started again on run 39's
-ECO checkpoint with a round limit of 5 (runs 40 and 41), the stage read
-on its own extraction setup -26.1 ps at SS after its third round (run 39: -57.6 ps), hold +5.0
-ps at FF and no pin over the slew limit, then -29.3 ps after the fourth,
-and run 41's fifth round crashed in `repair_timing`
-(`runs/40_tune_rounds.rst`). Run 42, the stage of 9abca9d on the same
-checkpoint, repeated those four rounds exactly; its marker round then
-moved three repeaters of `repair_design` and left setup at -123.2 ps,
-4 pins over slew and 2 router markers. Sign-off of run 42's layout gave
-SIGNOFF OPEN cerise_rpo with 26 checks passed (slack, electrical, routing
-and record open, each a row in `signoff/pending`). c69c5cc takes that
-marker-round change out again; the stage as committed there was not run,
-so the head's flow has no finished top, and run 36's SIGNOFF PASS is that
-of the flow up to 3bf043c. RTL freeze is declared at 0610f43. Each
-figure names the run that made it, and `runs/README.rst` gives each run's
-commit. The figures of this README come from the commits 3bf043c and
-earlier, run 37's from 07dfe75 to b8501b5, run 38's from 61fa37c to
-a482fb6, run 39's from eda0073, runs 40 and 41's from working trees
-before 9abca9d and run 42's from 9abca9d.
+The top (`cerise_rpo`) is open, and the head's flow has no finished or
+signed-off top. Run 43 rebuilt it from RTL with the shift SDC of fae9822
+and the lane views that carry the scan enable's setup and hold. Up to its
+ECO stage it repeated run 39 figure for figure (global route setup -112.6
+ps at SS, hold -100.9 ps at FF, overflow 0; detailed route -137.9 ps, 0
+markers; ECO -157.1 ps at SS, +3.5 ps at FF, 3 markers). Its tuning stage
+then repeated run 41's first two rounds to the decimal (setup -72.4 and
+-121.2 ps at SS, hold -40.2 and +4.7 ps at FF, 0 and 2 pins over slew) and
+was in its third round when this session ended, so its finish and whole
+sign-off did not run. An early sign-off of its placed checkpoint in both
+modes (`signoff run --early`, fae9822) gave SIGNOFF PARTIAL with `sdc`
+open on one item: the shift mode bounds the scan enable's setup into the
+pclk domain by one shift period (`set_max_delay 10000`), against the
+specification's longest `set_max_delay` of 1.17647 ns, which the tester's
+3,000 ps window alone exceeds (`signoff/pending`). The last sign-offs of a
+finished top are run 42's (SIGNOFF OPEN, 26 passed, at 9abca9d) and run
+36's SIGNOFF PASS (29 checks, the flow up to 3bf043c on the lanes' earlier
+views); both held the scan enable at 1 in shift mode.
+
+Each figure names the run that made it, and `runs/README.rst` gives each
+run's commit. Run 43's figures come from 8f1ed00 (lane) and from fae9822
+(top; its build was started at 8f1ed00, and the shift SDC, which no stage
+reads, changed to fae9822's during its global routing). Earlier figures
+come from their runs' commits. RTL freeze is declared at 0610f43.
 
 ## Targets and results
 
@@ -77,8 +51,8 @@ The specification's targets and the measured results are listed below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, lane setup at SS with 5% OCV, extracted | 850 MHz (1,176 ps) | lane +7.1 ps (func), +6,620.6 ps (shift) (estimates, typical-only SRAM views) | 23 (`signoff`) |
-| Lane hold, extracted, both modes | no violation | +43.8 ps SS, +26.3 ps TT, +6.3 ps FF (estimates, typical-only SRAM views) | 23 (`signoff`) |
+| Core clock, lane setup at SS with 5% OCV, extracted | 850 MHz (1,176 ps) | lane +7.1 ps (func), +5,292.9 ps (shift, `scan_en` to `u_fir.line[66]/SE`; run 23 with `scan_en` held: +6,620.6 ps) (estimates, typical-only SRAM views) | 23, 43 (`signoff`) |
+| Lane hold, extracted, both modes | no violation | +43.8 ps SS, +26.3 ps TT, +6.3 ps FF (estimates, typical-only SRAM views); `scan_en` in shift +35.7 ps FF | 23, 43 (`signoff`; `scan_en` by own sta session) |
 | Top setup and hold, both modes, SS and FF, extracted | no violation | setup +14.7 ps SS, +105.1 ps TT, +154.3 ps FF (func; shift +744.6 ps SS); hold +17.6 ps SS, +12.2 ps TT, +3.0 ps FF (both modes); run 35: setup +6.1 ps, hold +5.0 ps FF | 36 (`signoff`) |
 | Flat timing across the hierarchy | no violation | func: setup -127.7 ps SS and hold -5.0 ps FF (both fail), hold +9.8 ps SS; shift: hold +30.2 ps SS, +7.1 ps FF (run 35: func setup -118.4 ps, hold +2.4 ps FF); run 39's unsigned layout: func setup -91.2 ps SS, hold -0.7 ps FF (both fail) | 36, 39 (`scripts/flat_timing.py`) |
 | Slew against Liberty's limit on both levels' cells, flat | no pin over 320 ps | 1,409 pins over at SS and 1,245 at FF (fail): lanes' first cells behind the top's broadcast nets, up to 1,680 ps; 2 at the top, up to 349.5 ps; run 39's unsigned layout on the views over input slew: 45 at SS and 25 at FF (fail), up to 424.1 ps | 37 (`scripts/flat_timing.py` of 07dfe75 on run 36's layout; the same in run 37's `make signoff`), 39 |
@@ -119,7 +93,10 @@ Closed: the specification and interface documents, the design review table,
 the reference model, the RTL of both levels, both testbenches, coverage and
 mutants, the technology set-up, the lane from RTL to a signed-off GDS
 with its LEF and Liberty views (run 23, SIGNOFF PASS; again on the GDS
-without header dates in run 36; its views over input slew since 61fa37c).
+without header dates in run 36; its views over input slew since 61fa37c;
+rebuilt from RTL with the scan enable timed in shift mode in run 43,
+SIGNOFF PASS). Each level's flow is set by its one settings file, which
+lists its stages and hardened blocks (8f1ed00).
 The top's finished layout of run 36 had SIGNOFF PASS (29 checks) on the
 lanes' earlier views; it is not what the head's flow builds, so the top is
 listed as open. The flow's extraction carries the kit's via
@@ -130,10 +107,10 @@ top's finish stamp holds the lane's GDS.
 
 Open:
 
-* The top at the head (`runs/39_top_density.rst`,
-  `runs/40_tune_rounds.rst`): runs 39 and 42 fail sign-off as given
-  above, and the tuning stage since c69c5cc (99b833e changes only its
-  comments) has not been run. What stands in the way:
+* The top at the head (`runs/43_scan_enable.rst`,
+  `runs/39_top_density.rst`, `runs/40_tune_rounds.rst`): run 43 did not
+  reach sign-off, and runs 39 and 42 failed it as `runs/README.rst`
+  gives. What stands in the way:
   * The repair rounds after routing time the nets that they touch on
     estimates, and twice a round left a path far worse once routed: a
     slow-net cut that put a copy of the core reset's repeater 175 um from
@@ -194,6 +171,19 @@ Open:
   drive is softer than the lane's real cells on long nets. The
   flat-timing case of a482fb6 has not yet run against a layout that
   passes the slew count.
+* The top's shift mode bounds the scan enable's setup into the pclk
+  domain by 10 ns, and sign-off's SDC check holds every `set_max_delay`
+  to the specification's longest, 1.17647 ns (`cerise_rpo:sdc:limits/shift`
+  in `signoff/pending`, also for the early run). The bound of one
+  functional clk period was written for the synchronized crossings, and
+  no bound below the tester's 3,000 ps window can be met by an input that
+  feeds both domains. Other forms were tried on run 43's placed top: a
+  false path on the launch from the other clock leaves those pins with no
+  crossing bound (`constrained` fails), and a bound through the port or
+  through the port net's load pins matches no path in sign-off's
+  `exceptions` audit (`runs/43_scan_enable.rst`).
+* The lanes' views carry the setup and hold of `scan_en` since 8f1ed00,
+  and run 43's top has not yet been signed off with them in shift mode.
 * `make signoff` in a clean clone (run 37, `runs/37_lane_inputs.rst`)
   rebuilt the signed-off layouts byte for byte, but not in one call. The
   first call, at 34338e3, built the technology, both levels' synthesis,
@@ -397,8 +387,10 @@ checks, the checks' own failing cases, the top's synthesis and
 clone with an empty HOME at 8dd7550, af4ddb7, ff4fcf5, 302ce55, 9f69ecf,
 85a3812, 1a991d0, 5538939, 5229b44, 0b016f4, 37e0dd7, 28db357, ebb6899,
 053c4db, 01c92a5, 64f2233, 8638364, 3c17376, 3bf043c, b8501b5 (12
-minutes), 3b7aa6e (13 minutes), a482fb6, 705472f, b5143e6, eda0073 and
-018095d (11 minutes). The layout stages
+minutes), 3b7aa6e (13 minutes), a482fb6, 705472f, b5143e6, eda0073,
+018095d (11 minutes), 9abca9d (16 minutes), c69c5cc, 99b833e, 6fb935c (17
+minutes), 55d3386 (16 minutes) and 39da82d (17 minutes). At 47ed45d it passed 11 of 12: the top's
+early sign-off failed on that commit's shift SDC (run 43's record). The layout stages
 after placement, the clock-tree, correlation and flat-timing checks and
 their failing cases are not in CI, since they need the routed levels; they
 run under `make signoff`. The script checks for Icarus Verilog and for
