@@ -34,7 +34,7 @@ of its placed checkpoint only.
        a minimum delay of 0 on pclk checks its hold at the pclk chain's SE
        and clock-gate pins, and its setup there is bounded by
        ``set_max_delay 10000 -ignore_clock_latency`` from the port
-       (fae9822).
+       (6dc4943).
    * - ``flow/stages/abstract.tcl``
      - The views are written with ``scan_en`` free, so the lane's view
        carries the setup and hold of its ``scan_en`` pin (at SS 1,214.9 to
@@ -92,7 +92,7 @@ sign-off (``--early``) of this run's placed top unless named otherwise.
        the same pins from clk to pclk
      - ``exceptions``: the bound matches no path; ``sdc`` as above
    * - maximum delay on clk only, minimum delay on pclk,
-       ``set_max_delay 10000`` from the port to pclk (fae9822)
+       ``set_max_delay 10000`` from the port to pclk (6dc4943)
      - ``constrained`` and ``exceptions`` pass; ``sdc`` fails on
        ``limits/shift`` only
 
@@ -139,9 +139,9 @@ at SS and FF. The report excerpt is ``reports/43_rpo_lane_signoff.txt``.
 
 The top was built from its synthesis on the new lane views in the main
 build, started at 8f1ed00. Its shift SDC changed to
-fae9822's while its global routing ran. No stage reads that file, but the
+6dc4943's while its global routing ran. No stage reads that file, but the
 stamps of the floorplan to the global routing hold 8f1ed00's copy and the
-later ones fae9822's; 55d3386 then took the shift SDCs out of every stamp.
+later ones 6dc4943's; 55d3386 then took the shift SDCs out of every stamp.
 Up to the end of its ECO stage the run repeated run 39 figure for figure,
 so the scan enable's arcs in the lane views changed nothing there.
 

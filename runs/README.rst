@@ -740,7 +740,7 @@ commit, which holds the same sources.
      - 0
      - 26,557 at synthesis
    * - 43
-     - fae9822
+     - 6dc4943
      - cerise_rpo
      - ``signoff --early`` on the placed top: SIGNOFF PARTIAL, ``sdc`` open on ``limits/shift`` (``set_max_delay`` 10 ns on ``scan_en`` into pclk)
      -
@@ -750,7 +750,7 @@ commit, which holds the same sources.
      -
      - 13,389 placed
    * - 43
-     - 8f1ed00, shift SDC of fae9822 from the detailed route on
+     - 8f1ed00, shift SDC of 6dc4943 from the detailed route on
      - cerise_rpo
      - rebuilt from RTL on the new lane views: as run 39 to the end of the ECO stage (-157.1 ps, FF +3.5 ps, 3 markers); tuning rounds 1 and 2 as run 41's (-72.4 and -121.2 ps); ended by the session's stop in round 3
      - -121.2
@@ -877,7 +877,7 @@ A thirtieth, at 47ed45d (the scan enable free in shift mode, one settings
 file a level), passed 11 of 12 steps: the top's early sign-off failed
 ``constrained`` on the false paths of 8f1ed00's shift SDC (run 43's record,
 section 2).
-A thirty-first, at 6fb935c (fae9822's shift SDC and its pending rows),
+A thirty-first, at 6fb935c (6dc4943's shift SDC and its pending rows),
 passed all 12 steps in about 17 minutes, and a thirty-second, at 55d3386
 (stamps of the stages' own SDC files), passed all 12 in about 16 minutes.
 A thirty-third, at 39da82d (the sized parameter of ``make taps`` from the

@@ -21,7 +21,7 @@ worst setup (+5,292.9 ps at SS), and its worst hold is +35.7 ps at FF (own
 sta session on the flow's extraction of run 43).
 
 The top (`cerise_rpo`) is open, and the head's flow has no finished or
-signed-off top. Run 43 rebuilt it from RTL with the shift SDC of fae9822
+signed-off top. Run 43 rebuilt it from RTL with the shift SDC of 6dc4943
 and the lane views that carry the scan enable's setup and hold. Up to its
 ECO stage it repeated run 39 figure for figure (global route setup -112.6
 ps at SS, hold -100.9 ps at FF, overflow 0; detailed route -137.9 ps, 0
@@ -30,7 +30,7 @@ then repeated run 41's first two rounds to the decimal (setup -72.4 and
 -121.2 ps at SS, hold -40.2 and +4.7 ps at FF, 0 and 2 pins over slew) and
 was in its third round when this session ended, so its finish and whole
 sign-off did not run. An early sign-off of its placed checkpoint in both
-modes (`signoff run --early`, fae9822) gave SIGNOFF PARTIAL with `sdc`
+modes (`signoff run --early`, 6dc4943) gave SIGNOFF PARTIAL with `sdc`
 open on one item: the shift mode bounds the scan enable's setup into the
 pclk domain by one shift period (`set_max_delay 10000`), against the
 specification's longest `set_max_delay` of 1.17647 ns, which the tester's
@@ -40,9 +40,9 @@ finished top are run 42's (SIGNOFF OPEN, 26 passed, at 9abca9d) and run
 views); both held the scan enable at 1 in shift mode.
 
 Each figure names the run that made it, and `runs/README.rst` gives each
-run's commit. Run 43's figures come from 8f1ed00 (lane) and from fae9822
+run's commit. Run 43's figures come from 8f1ed00 (lane) and from 6dc4943
 (top; its build was started at 8f1ed00, and the shift SDC, which no stage
-reads, changed to fae9822's during its global routing). Earlier figures
+reads, changed to 6dc4943's during its global routing). Earlier figures
 come from their runs' commits. RTL freeze is declared at 0610f43.
 
 ## Targets and results
