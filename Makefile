@@ -119,18 +119,19 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth.hash
 # Sizes over the accepted range of a parameter that the level's settings
 # name (the lane's equalizer taps), in scratch folders
 TAPS ?= 8 9 10 11 12
+SIZE_PARAMETER = $(strip $(call setting,synth_size_parameter))
 
 taps:
-	@test -n "$(call setting,synth_size_parameter)" -a "$(call setting,synth_size_parameter)" != MISSING || \
+	@test -n "$(SIZE_PARAMETER)" -a "$(SIZE_PARAMETER)" != MISSING || \
 	  { echo "taps: $(SETTINGS) names no synth_size_parameter"; exit 1; }
 	@$(MAKE) --no-print-directory tech
 	@for taps in $(TAPS); do \
 	  dir=$(WORK)/taps_$$taps; mkdir -p $$dir; \
-	  SYNTH_DIR=$$dir SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMS="$(strip $(call setting,synth_size_parameter))=$$taps" \
+	  SYNTH_DIR=$$dir SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMS="$(SIZE_PARAMETER)=$$taps" \
 	    yosys -c flow/synth/synth.tcl > $$dir/synth.log 2>&1 || { tail -n 30 $$dir/synth.log; exit 1; }; \
 	done
 	@for taps in $(TAPS); do \
-	  printf "%s %-3s %s\n" $(strip $(call setting,synth_size_parameter)) $$taps "$$(awk '/^cells +[0-9]/ {total=$$2} /without/ {logic=$$NF} END {print total " cells, " logic " without buffers and ties"}' $(WORK)/taps_$$taps/reports/synth_cells.rpt)"; \
+	  printf "%s %-3s %s\n" $(SIZE_PARAMETER) $$taps "$$(awk '/^cells +[0-9]/ {total=$$2} /without/ {logic=$$NF} END {print total " cells, " logic " without buffers and ties"}' $(WORK)/taps_$$taps/reports/synth_cells.rpt)"; \
 	done
 
 # ============================================================================
