@@ -759,6 +759,36 @@ commit, which holds the same sources.
      - 0
      - 3 (ECO)
      -
+   * - 44
+     - 7da77d6 (main build, on run 43's ECO checkpoint)
+     - cerise_rpo
+     - tuning stage, rounds 1 to 4 as run 41's; the marker round changed nothing; then the finish
+     - -29.3
+     -
+     - FF +5.0
+     -
+     - 3
+     -
+   * - 44
+     - 7da77d6
+     - cerise_rpo
+     - ``signoff``: SIGNOFF FAIL, 25 passed; ``electrical`` failed only on its pending row, which had nothing under it (0 pins over); open slack, routing (three M3 spacings), sdc (``limits/shift``), record
+     - -17.4 (output -27.5)
+     - -39.3 (output -41.9)
+     - FF +5.0
+     -
+     - 3
+     - 21,268 placed
+   * - 44
+     - 285d739
+     - cerise_rpo
+     - ``signoff`` on the same layout with the pending rows of run 44: SIGNOFF OPEN, 26 passed; open routing, slack, sdc, record
+     - -17.4 (output -27.5)
+     - -39.3 (output -41.9)
+     - FF +5.0
+     -
+     - 3
+     - 21,268 placed
 
 The CI script ran once in a clean clone of f66b5ea with an empty HOME and no
 TERM. It took 19 minutes and passed 11 of its 12 steps. The failing step was
@@ -829,6 +859,10 @@ Records:
 * ``43_scan_enable.rst``: run 43, the scan enable timed in shift mode at
   both levels, one settings file a level, the lane rebuilt and signed off,
   and the forms of the top's scan-enable constraint.
+* ``44_top_signoff.rst``: run 44, run 43's top carried on through its
+  tuning stage and finish at 7da77d6, the lane rebuilt byte for byte in a
+  scratch clone, and the top's sign-off in both modes with the scan enable
+  timed.
 
 A fourth clean CI run, at 8dd7550, passed all 12 steps in about 12 minutes,
 with coverage added to the function steps, a fifth, at af4ddb7, passed

@@ -9,7 +9,7 @@ valid/ready port. It is built on ASAP7 at 850 MHz with the team's own Yosys
 and OpenROAD Tcl flow, as eight hardened lanes (`rpo_lane`) and a top level
 (`cerise_rpo`) with 16 SRAMs.
 
-<img src="runs/img/cerise_rpo_final_run36.png" width="560" alt="cerise_rpo finished in run 36: eight lanes in two rows around the spine, M7 over them">
+<img src="runs/img/cerise_rpo_final_run44.png" width="560" alt="cerise_rpo finished in run 44: eight lanes in two rows around the spine, M6 and M7 over the lanes">
 
 The lane (`rpo_lane`) is signed off. Rebuilt from RTL at 8f1ed00 (run 43),
 it gave **SIGNOFF PASS rpo_lane with 27 checks passed** in both modes, and
@@ -20,30 +20,41 @@ and clock-gate pin. Its path to `u_fir.line[66]/SE` is now the shift mode's
 worst setup (+5,292.9 ps at SS), and its worst hold is +35.7 ps at FF (own
 sta session on the flow's extraction of run 43).
 
-The top (`cerise_rpo`) is open, and the head's flow has no finished or
-signed-off top. Run 43 rebuilt it from RTL with the shift SDC of 6dc4943
-and the lane views that carry the scan enable's setup and hold. Up to its
-ECO stage it repeated run 39 figure for figure (global route setup -112.6
-ps at SS, hold -100.9 ps at FF, overflow 0; detailed route -137.9 ps, 0
-markers; ECO -157.1 ps at SS, +3.5 ps at FF, 3 markers). Its tuning stage
-then repeated run 41's first two rounds to the decimal (setup -72.4 and
--121.2 ps at SS, hold -40.2 and +4.7 ps at FF, 0 and 2 pins over slew) and
-was in its third round when this session ended, so its finish and whole
-sign-off did not run. An early sign-off of its placed checkpoint in both
-modes (`signoff run --early`, 6dc4943) gave SIGNOFF PARTIAL with `sdc`
-open on one item: the shift mode bounds the scan enable's setup into the
-pclk domain by one shift period (`set_max_delay 10000`), against the
-specification's longest `set_max_delay` of 1.17647 ns, which the tester's
-3,000 ps window alone exceeds (`signoff/pending`). The last sign-offs of a
-finished top are run 42's (SIGNOFF OPEN, 26 passed, at 9abca9d) and run
-36's SIGNOFF PASS (29 checks, the flow up to 3bf043c on the lanes' earlier
-views); both held the scan enable at 1 in shift mode.
+The top (`cerise_rpo`) is open. Its layout at the head (run 44: run 43's
+build, carried on from its ECO checkpoint through the tuning stage and the
+finish at 7da77d6) was run through sign-off in both modes with the shift
+SDC that leaves the scan enable free and the lane views that carry its arcs:
+**SIGNOFF OPEN cerise_rpo, 26 passed** (second run, at 285d739, on the same layout).
+What is open, each with a row in `signoff/pending`:
+
+* setup at SS in func: -17.4 ps on 3 of 7,464 endpoints
+  (`u_replay.slot[4]` into `u_replay.bus_word[90]`) and output setup
+  -27.5 ps (`u_result.res_valid` into `res_data[14]`); TT and FF meet,
+  hold meets in both modes (+5.0 ps at FF);
+* three M3 spacings at the lanes' south edges, on the output nets of
+  three `repair_design` repeaters that the tuning stage's marker round
+  does not move;
+* the shift mode's bound of 10 ns on the scan enable into the pclk
+  domain against the specification's longest `set_max_delay`, 1.17647 ns,
+  which the tester's 3,000 ps window alone exceeds (`sdc:limits/shift`);
+* the record, since the recorded row is run 36's.
+
+`electrical` passes (0 pins over slew or capacitance; run 42 had 4), as do
+drc, lvs, ir (1.52% VSS, 0.91% VDD), power (179.82 mW), equiv, gatesim,
+bench, coverage and mutants. In shift mode the scan enable's worst setup
+is +2,887.9 ps at SS into `u_lane4/scan_en`. Flat timing, the clock-tree
+check and the correlation fail on it (`runs/44_top_signoff.rst`). The last
+SIGNOFF PASS of a top is run 36's (29 checks, the flow up to 3bf043c on
+the lanes' earlier views, the scan enable held at 1 in shift mode); it is
+not what the head's flow builds.
 
 Each figure names the run that made it, and `runs/README.rst` gives each
-run's commit. Run 43's figures come from 8f1ed00 (lane) and from 6dc4943
-(top; its build was started at 8f1ed00, and the shift SDC, which no stage
-reads, changed to 6dc4943's during its global routing). Earlier figures
-come from their runs' commits. RTL freeze is declared at 0610f43.
+run's commit. Run 43's lane figures come from 8f1ed00. Run 44's top was
+built up to its ECO stage at 8f1ed00 (run 43), from stage inputs whose
+content equals 7da77d6's, and through its tuning stage and finish at
+7da77d6; its sign-off figures come from 285d739, which differs from 7da77d6
+only in `signoff/pending`. Earlier figures come from their runs' commits. RTL
+freeze is declared at 0610f43.
 
 ## Targets and results
 
@@ -53,9 +64,9 @@ The specification's targets and the measured results are listed below.
 |---|---|---|---|
 | Core clock, lane setup at SS with 5% OCV, extracted | 850 MHz (1,176 ps) | lane +7.1 ps (func), +5,292.9 ps (shift, `scan_en` to `u_fir.line[66]/SE`; run 23 with `scan_en` held: +6,620.6 ps) (estimates, typical-only SRAM views) | 23, 43 (`signoff`) |
 | Lane hold, extracted, both modes | no violation | +43.8 ps SS, +26.3 ps TT, +6.3 ps FF (estimates, typical-only SRAM views); `scan_en` in shift +35.7 ps FF | 23, 43 (`signoff`; `scan_en` by own sta session) |
-| Top setup and hold, both modes, SS and FF, extracted | no violation | setup +14.7 ps SS, +105.1 ps TT, +154.3 ps FF (func; shift +744.6 ps SS); hold +17.6 ps SS, +12.2 ps TT, +3.0 ps FF (both modes); run 35: setup +6.1 ps, hold +5.0 ps FF | 36 (`signoff`) |
-| Flat timing across the hierarchy | no violation | func: setup -127.7 ps SS and hold -5.0 ps FF (both fail), hold +9.8 ps SS; shift: hold +30.2 ps SS, +7.1 ps FF (run 35: func setup -118.4 ps, hold +2.4 ps FF); run 39's unsigned layout: func setup -91.2 ps SS, hold -0.7 ps FF (both fail) | 36, 39 (`scripts/flat_timing.py`) |
-| Slew against Liberty's limit on both levels' cells, flat | no pin over 320 ps | 1,409 pins over at SS and 1,245 at FF (fail): lanes' first cells behind the top's broadcast nets, up to 1,680 ps; 2 at the top, up to 349.5 ps; run 39's unsigned layout on the views over input slew: 45 at SS and 25 at FF (fail), up to 424.1 ps | 37 (`scripts/flat_timing.py` of 07dfe75 on run 36's layout; the same in run 37's `make signoff`), 39 |
+| Top setup and hold, both modes, SS and FF, extracted | no violation | func setup -17.4 ps SS (fail; output setup -27.5 ps), +101.7 ps TT, +177.0 ps FF; shift setup +662.1 ps SS; hold +9.5 ps SS, +9.0 ps TT, +5.0 ps FF (both modes) | 44 (`signoff`) |
+| Flat timing across the hierarchy | no violation | func: setup -54.6 ps SS (fail), hold +9.5 ps SS and +0.3 ps FF; shift: setup +662.1 ps SS, hold +9.5 ps SS and +0.3 ps FF | 44 (`scripts/flat_timing.py`) |
+| Slew against Liberty's limit on both levels' cells, flat | no pin over 320 ps | 12 pins over at SS and 1 at FF (fail), up to 407.8 ps at `u_search.capture_lowrel[87]/D` behind a lane output; sign-off on the lanes' views counts 0 | 44 (`scripts/flat_timing.py`, `signoff`) |
 | Window interval | at most 4,150 cycles | 4,145 | 36 (`signoff` bench) |
 | Turnaround, last sample to next pass | at most 54 cycles | 50 | 36 (`signoff` bench) |
 | Add-compare-select | one cycle | one cycle (`rtl/rpo_acs.sv`) | by construction |
@@ -63,12 +74,12 @@ The specification's targets and the measured results are listed below.
 | Top's own size | about 16,000 cells | 11,742 logic cells at synthesis, 12,882 placed, 16,512 routed with the tree and hold buffers | 24, 25 |
 | Whole design | about 216,000 placed cells | 211,007 cells over both levels (sign-off's count; 18,960 placed at the top) | 36 (`signoff`) |
 | Equalizer taps | 8 to 12 | 12 | 01 |
-| SLVT share | at most 32% | lane 0.4%, top 1.3%, routed | 23, 36 (own clock-tree check) |
+| SLVT share | at most 32% | lane 0.4%, top 2.2%, routed | 23, 44 (own clock-tree check) |
 | Lane starting utilization | 52% | 52.9% after the scan swap | 13 |
 | Spine and channels | at most 12 um | 11.88 um spine, 11.95 um channels | 16 (`make check-floorplan`) |
-| Static IR drop | 0.4% lane, 1.6% top | lane 0.331% (2.31 mV); top 1.52% (10.6 mV, VSS), VDD 0.93% (estimates, typical-only SRAM views) | 23, 36 (`signoff`) |
-| Router and sign-off DRC | none | lane 0 and 0; top 0 and 0 (run 36's first stage run without its marker round: 4 router markers) | 23, 36 |
-| Power (workload) | reported | lane 22.19 mW; top with its eight lanes 179.39 mW (estimates, typical-only SRAM views) | 23, 36 (`signoff`) |
+| Static IR drop | 0.4% lane, 1.6% top | lane 0.331% (2.31 mV); top 1.52% (10.6 mV, VSS), VDD 0.91% (estimates, typical-only SRAM views) | 23, 44 (`signoff`) |
+| Router and sign-off DRC | none | lane 0 and 0; top: the router's 3 markers, three M3 spacings in sign-off's routing check (fail), and 0 from the deck | 23, 44 |
+| Power (workload) | reported | lane 22.19 mW; top with its eight lanes 179.82 mW (estimates, typical-only SRAM views) | 23, 44 (`signoff`) |
 | Top clock after global routing (SS) | | sinks 477.6 to 637.0 ps before padding, 588.9 to 647.9 ps after; setup -102.8 ps, hold -22.4 ps SS and -77.5 ps FF after four repair passes and a full route; detailed route setup -67.1 ps, hold -32.2 ps SS, 0 markers in 17.3 min | 34 (flow) |
 | Top ECO stage (flow's extraction) | | three routed rounds on run 34's route: 13 clock buffers, 20 slow-net cuts, lane pads, 159 hold buffers, 604 nets routed again, 32 threshold-voltage swaps; setup -67.8 to +6.1 ps SS, hold -50.4 to +5.0 ps FF, 367 to 56 pins over slew or capacitance, 0 router markers | 35 (flow) |
 | Top tuning stage (flow's extraction) | | on run 35's ECO checkpoint: 4 chains of 7 BUFx4 for late port registers, 67 buffers on 35 slow nets, then 2 buffers, 4 swaps and 31 hold buffers, then 2 repeaters moved off the router's markers; setup +6.1 to +14.7 ps SS, hold +5.0 to +3.0 ps FF, 57 to 0 pins over slew or capacitance, 4 to 0 router markers, 51 minutes | 36 (flow) |
@@ -76,11 +87,12 @@ The specification's targets and the measured results are listed below.
 | Top placed at a target density of 0.40 (flow) | | global route: setup -277.2 ps before repair, -112.6 ps after one pass (the second stopped on GRT-0228), hold -115.4 ps SS and -100.9 ps FF, overflow 0; the spine's densest 30 um at 70% of its rows (run 38: 93%); detailed route 0 markers after its 8th iteration, 16.5 min; ECO: three rounds, 1,504 hold buffers, 3,348 nets routed again, setup -137.9 to -157.1 ps SS, hold -95.6 to +3.5 ps FF, 117 pins over slew or capacitance, 3 router markers, 1 h 34 min; tuning: setup -57.6 ps SS, hold +5.0 ps FF, 23 pins over, 1 marker, 42 min; sign-off SIGNOFF FAIL (26 passed; slack -55.7 ps, 23 lane pins over slew, one M3 spacing, record) | 39 (flow, eda0073, scratch clone; `signoff` on its layout) |
 | Top tuning stage on run 39's ECO checkpoint (flow) | | hold-buffer repeaters swapped (78), lane pins in the slow-net repair (75 nets, 161 buffers); after rounds 1 to 4: setup -72.4, -121.2, -26.1, -29.3 ps SS, hold -40.2, +4.7, +5.0, +5.0 ps FF, 0, 2, 0, 0 pins over slew or capacitance; round 5 crashed in `repair_timing`; run 40 without the lane pins: -61.2, -101.9, -31.4, -28.3 ps, 23, 24, 23, 22 pins | 41, 40 (flow, working trees before 9abca9d) |
 | Top finished with 9abca9d's tuning stage (flow, `signoff`, own checks) | | tuning rounds as run 41's, then the marker round: setup -123.2 ps SS, hold +4.8 ps FF, 4 pins over, 2 markers; `signoff`: SIGNOFF OPEN (26 passed; slack -123.2 ps, 4 pins over slew up to 936.9 ps, two M3 spacings, record open); IR 1.52% VSS, 0.91% VDD, 179.82 mW (estimates, typical-only SRAM views); flat timing func setup -135.8 ps SS, hold -1.6 ps FF, 17 and 5 pins over (fail); clk skew 198.6 ps SS, pclk 140.8 ps, lanes 1 and 5 at 43.5 ps (fail); correlation 33.8%, 37.0%, 60.6% (fail) | 42 (9abca9d, scratch clone; `signoff` in the main checkout at 5506840) |
-| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 42.8 ps SS, 37.4 ps FF; top clk 166.5 ps SS, 155.7 ps FF, insertion 593.3 to 759.8 ps SS, pclk 98.8 ps SS (both fail); the lanes within -20.7 to +15.7 ps of the top's mean (pass); run 39's unsigned layout: clk 196.9 ps SS, pclk 142.7 ps SS, lanes 1 and 5 at 43.5 ps from the mean (fail) | 23, 36, 39; lane at SS from 37's `make signoff` on run 23's layout (`check_clock_tree.tcl`) |
-| Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.904, M3 1.155, M4 0.946, M6 0.767, M7 0.976; 48.4%, 55.5%, 70.5% against the extraction after the ECO and tuning rounds (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm); run 39's unsigned layout: 35.1%, 38.1%, 58.9%, M3 1.545, M6 0.760 (fail) | 23, 36, 39 (`correlation.py`) |
+| Top tuning stage and finish at the head (flow) | | on run 43's ECO checkpoint: rounds 1 to 4 as run 41's (setup -72.4, -121.2, -26.1, -29.3 ps SS, hold -40.2, +4.7, +5.0, +5.0 ps FF, 0, 2, 0, 0 pins over slew or capacitance); the marker round changed nothing; end -29.3 ps SS, hold +5.0 ps FF, 3 markers, 1 h 55 min; finish +106.3 ps setup at FF | 44 (flow, 7da77d6) |
+| Clock skew and insertion (own check) | skew within the 30 ps allowance | lane 42.8 ps SS, 37.4 ps FF; top clk 200.0 ps SS, 142.5 ps FF, insertion 681.5 to 881.6 ps SS, pclk 140.8 ps SS (all fail); lanes 1 and 5 at 43.8 ps from the top's mean (fail), the others within 20.1 ps at SS | 23, 44; lane at SS from 37's `make signoff` on run 23's layout (`check_clock_tree.tcl`) |
+| Correlation of requirement 8 | C within 10%, stages within 15 ps on 95% | lane: M2 0.843, M3 1.018, M4 0.978, M5 0.880; placement 50.6%, tree 66.2%, global route 81.6%; top: M2 0.992, M3 1.562, M4 0.876, M6 0.761, M7 1.054; 34.3%, 37.6%, 61.4% against the extraction after the ECO and tuning rounds (both fail); flow and sign-off SPEF resistance equal on the lane (9.019 Mohm) | 23, 44 (`correlation.py`) |
 | Scan shift through every chain | every chain | lane 4 of 4 (9 of 9 checks), top 40 of 40 | 23, 35 (`check_scan_shift.py`) |
 | No control output unknown after reset (Icarus) | every output | 13 of 13 at both levels | CI at 5229b44 |
-| Testbench, coverage, mutants | pass | lane: bench 9/9, lines and branches 100%, mutants 96.7%, control 100%; top: bench 14/14, lines 99.2%, branches 98.7%, mutants 93.3% (28 of 30), control 100% | 23, 36 (`signoff`) |
+| Testbench, coverage, mutants | pass | lane: bench 9/9, lines and branches 100%, mutants 96.7%, control 100%; top: bench 14/14, lines 99.2%, branches 98.7%, mutants 93.3% (28 of 30), control 100% | 23, 44 (`signoff`) |
 
 Die and core outlines measured on the layouts: lane die 98.496 x 99.360 um,
 core 97.632 x 98.280 um; top die 441.936 x 222.480 um, core 441.072 x
@@ -96,10 +108,12 @@ with its LEF and Liberty views (run 23, SIGNOFF PASS; again on the GDS
 without header dates in run 36; its views over input slew since 61fa37c;
 rebuilt from RTL with the scan enable timed in shift mode in run 43,
 SIGNOFF PASS). Each level's flow is set by its one settings file, which
-lists its stages and hardened blocks (8f1ed00).
-The top's finished layout of run 36 had SIGNOFF PASS (29 checks) on the
-lanes' earlier views; it is not what the head's flow builds, so the top is
-listed as open. The flow's extraction carries the kit's via
+lists its stages and hardened blocks (8f1ed00). Sign-off times the scan
+enable in shift mode at both levels (8f1ed00 and 6dc4943; the lane in run
+43, the top in run 44).
+The top's layout at the head (run 44) gave SIGNOFF OPEN; run 36's
+SIGNOFF PASS (29 checks) was on the lanes' earlier views and is not what
+the head's flow builds, so the top is listed as open. The flow's extraction carries the kit's via
 resistances, and the lane's final SPEF holds the same resistance as
 sign-off's (`runs/23_via_resistance.rst`). The finish writes its GDS
 without header dates, so a rebuilt layout gives the same file, and the
@@ -107,10 +121,12 @@ top's finish stamp holds the lane's GDS.
 
 Open:
 
-* The top at the head (`runs/43_scan_enable.rst`,
-  `runs/39_top_density.rst`, `runs/40_tune_rounds.rst`): run 43 did not
-  reach sign-off, and runs 39 and 42 failed it as `runs/README.rst`
-  gives. What stands in the way:
+* The top at the head (`runs/44_top_signoff.rst`,
+  `runs/43_scan_enable.rst`, `runs/39_top_density.rst`,
+  `runs/40_tune_rounds.rst`): run 44's sign-off is OPEN on setup at SS
+  (-17.4 ps, `u_replay.slot[4]` into `u_replay.bus_word[90]`; output
+  setup -27.5 ps, `u_result.res_valid` into `res_data[14]`) and on three
+  M3 spacings. What stands in the way:
   * The repair rounds after routing time the nets that they touch on
     estimates, and twice a round left a path far worse once routed: a
     slow-net cut that put a copy of the core reset's repeater 175 um from
@@ -156,19 +172,20 @@ Open:
   * The tuning stage's marker round moves only its own repeaters
     (c69c5cc). Moving the repeaters of `repair_design` on the markers'
     nets, as 9abca9d did, cost run 42 94 ps of setup: a moved repeater's
-    input net runs the whole way, and no round repairs it afterwards. The
-    three markers of run 42's fourth round sit on such nets, so the
-    head's stage would end with them.
+    input net runs the whole way, and no round repairs it afterwards. Run
+    44's stage ended with three markers on such nets, the output nets of
+    `wire1276`, `wire6576` and `wire825` at the south edges of lanes 4, 5
+    and 6, and sign-off's routing check reads them as three M3 spacings.
   * `repair_timing` crashed (signal 11, in its buffer removal) in run
     41's fifth tuning round; the round limit of 4 ends the stage before
     that call. Whether the crash repeats in a session of its own was not
     tried.
 
-  Flat timing still fails on run 39's layout (setup -91.2 ps at SS, hold
-  -0.7 ps at FF, 45 pins over the slew limit at SS), and it counts top
-  cells over the limit behind lane outputs that sign-off on the views does
-  not (`u_search.capture_lowrel[87]/D` at 407.8 ps), so the views' output
-  drive is softer than the lane's real cells on long nets. The
+  Flat timing fails on run 44's layout (func setup -54.6 ps at SS, hold
+  +0.3 ps at FF, 12 pins over the slew limit at SS and 1 at FF), and it
+  counts top cells over the limit behind lane outputs that sign-off on the
+  views does not (`u_search.capture_lowrel[87]/D` at 407.8 ps), so the
+  views' output drive is softer than the lane's real cells on long nets. The
   flat-timing case of a482fb6 has not yet run against a layout that
   passes the slew count.
 * The top's shift mode bounds the scan enable's setup into the pclk
@@ -182,8 +199,6 @@ Open:
   crossing bound (`constrained` fails), and a bound through the port or
   through the port net's load pins matches no path in sign-off's
   `exceptions` audit (`runs/43_scan_enable.rst`).
-* The lanes' views carry the setup and hold of `scan_en` since 8f1ed00,
-  and run 43's top has not yet been signed off with them in shift mode.
 * `make signoff` in a clean clone (run 37, `runs/37_lane_inputs.rst`)
   rebuilt the signed-off layouts byte for byte, but not in one call. The
   first call, at 34338e3, built the technology, both levels' synthesis,
@@ -204,8 +219,9 @@ Open:
   (`runs/reports/37_make_signoff.txt`). No single call has yet run the
   current flow from RTL to sign-off, and at the head the flow rebuilds the
   top from its placement on the new lane views (run 38).
-* Margins at sign-off are small: hold +3.0 ps at FF, slew 0.3142 ns at SS
-  against 0.32, clock-pin slew 52.9 ps at TT against 60. The tuning stage's
+* Margins at sign-off are small: run 44's hold +5.0 ps at FF and slew
+  319.3 ps at SS against 320 (run 36: clock-pin slew 52.9 ps at TT
+  against 60). The tuning stage's
   registers at ports (58, found from timing paths) are not sign-off's 163,
   and its unrouted estimate of a chain read 66 to 76 ps early against the
   extraction; its target of 30 ps before the mean was set from a dry
@@ -287,9 +303,9 @@ Open:
   shared procedure; the top's `grt_hold_repair` setting is no longer read
   on its path through the repair passes; `repair_electrical` reads the
   whole SDC again to restore one case analysis.
-* The top's clock skew is 166.5 ps at SS (own check, run 36; run 35:
-  155.4 ps) and pclk's 98.8 ps (run 34: 52.0 ps, before the ECO's three
-  repeaters on pclk's root net). Run 36's port-register chains hang four
+* The top's clock skew is 200.0 ps at SS (own check, run 44; run 36:
+  166.5 ps) and pclk's 140.8 ps (run 36: 98.8 ps; run 34: 52.0 ps, before
+  the ECO's three repeaters on pclk's root net). Run 36's port-register chains hang four
   more loads on the capture gate's output; how much of the 11.1 ps they
   added was not measured apart. The tree builder's estimate on M7 missed
   much of the tree nets' resistance: on run 34's extraction the capture
