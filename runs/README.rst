@@ -916,3 +916,5 @@ passed all 12 steps in about 17 minutes, and a thirty-second, at 55d3386
 (stamps of the stages' own SDC files), passed all 12 in about 16 minutes.
 A thirty-third, at 39da82d (the sized parameter of ``make taps`` from the
 settings), passed all 12 in about 17 minutes.
+A thirty-fourth, at a84b9f0 (run 44's records), passed all 12 in about 13
+minutes.

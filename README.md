@@ -67,8 +67,8 @@ The specification's targets and the measured results are listed below.
 | Top setup and hold, both modes, SS and FF, extracted | no violation | func setup -17.4 ps SS (fail; output setup -27.5 ps), +101.7 ps TT, +177.0 ps FF; shift setup +662.1 ps SS; hold +9.5 ps SS, +9.0 ps TT, +5.0 ps FF (both modes) | 44 (`signoff`) |
 | Flat timing across the hierarchy | no violation | func: setup -54.6 ps SS (fail), hold +9.5 ps SS and +0.3 ps FF; shift: setup +662.1 ps SS, hold +9.5 ps SS and +0.3 ps FF | 44 (`scripts/flat_timing.py`) |
 | Slew against Liberty's limit on both levels' cells, flat | no pin over 320 ps | 12 pins over at SS and 1 at FF (fail), up to 407.8 ps at `u_search.capture_lowrel[87]/D` behind a lane output; sign-off on the lanes' views counts 0 | 44 (`scripts/flat_timing.py`, `signoff`) |
-| Window interval | at most 4,150 cycles | 4,145 | 36 (`signoff` bench) |
-| Turnaround, last sample to next pass | at most 54 cycles | 50 | 36 (`signoff` bench) |
+| Window interval | at most 4,150 cycles | 4,145 | 36, 44 (`signoff` bench) |
+| Turnaround, last sample to next pass | at most 54 cycles | 50 | 36, 44 (`signoff` bench) |
 | Add-compare-select | one cycle | one cycle (`rtl/rpo_acs.sv`) | by construction |
 | Lane size | about 25,000 cells | 24,927 logic cells (26,557 with buffers) at synthesis, 31,398 placed with tree, hold buffers and fill | 23 |
 | Top's own size | about 16,000 cells | 11,742 logic cells at synthesis, 12,882 placed, 16,512 routed with the tree and hold buffers | 24, 25 |
@@ -405,7 +405,8 @@ clone with an empty HOME at 8dd7550, af4ddb7, ff4fcf5, 302ce55, 9f69ecf,
 053c4db, 01c92a5, 64f2233, 8638364, 3c17376, 3bf043c, b8501b5 (12
 minutes), 3b7aa6e (13 minutes), a482fb6, 705472f, b5143e6, eda0073,
 018095d (11 minutes), 9abca9d (16 minutes), c69c5cc, 99b833e, 6fb935c (17
-minutes), 55d3386 (16 minutes) and 39da82d (17 minutes). At 47ed45d it passed 11 of 12: the top's
+minutes), 55d3386 (16 minutes), 39da82d (17 minutes) and a84b9f0 (run
+44's records, 13 minutes). At 47ed45d it passed 11 of 12: the top's
 early sign-off failed on that commit's shift SDC (run 43's record). The layout stages
 after placement, the clock-tree, correlation and flat-timing checks and
 their failing cases are not in CI, since they need the routed levels; they
