@@ -124,9 +124,8 @@ Open:
 * The top at the head (`runs/44_top_signoff.rst`,
   `runs/43_scan_enable.rst`, `runs/39_top_density.rst`,
   `runs/40_tune_rounds.rst`): run 44's sign-off is OPEN on setup at SS
-  (-17.4 ps, `u_replay.slot[4]` into `u_replay.bus_word[90]`; output
-  setup -27.5 ps, `u_result.res_valid` into `res_data[14]`) and on three
-  M3 spacings. What stands in the way:
+  and on three M3 spacings, as the status at the top of this file gives.
+  What stands in the way:
   * The repair rounds after routing time the nets that they touch on
     estimates, and twice a round left a path far worse once routed: a
     slow-net cut that put a copy of the core reset's repeater 175 um from
@@ -181,11 +180,11 @@ Open:
     that call. Whether the crash repeats in a session of its own was not
     tried.
 
-  Flat timing fails on run 44's layout (func setup -54.6 ps at SS, hold
-  +0.3 ps at FF, 12 pins over the slew limit at SS and 1 at FF), and it
-  counts top cells over the limit behind lane outputs that sign-off on the
-  views does not (`u_search.capture_lowrel[87]/D` at 407.8 ps), so the
-  views' output drive is softer than the lane's real cells on long nets. The
+  Flat timing fails on run 44's layout (its figures are in the targets
+  table), and it counts top cells over the slew limit behind lane outputs
+  that sign-off on the views does not (`u_search.capture_lowrel[87]/D` at
+  407.8 ps), so the views' output drive is softer than the lane's real
+  cells on long nets. The
   flat-timing case of a482fb6 has not yet run against a layout that
   passes the slew count.
 * The top's shift mode bounds the scan enable's setup into the pclk
