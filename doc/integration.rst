@@ -82,6 +82,6 @@ in a lane and 1.6% at the top.
 The Makefile builds the LEF and the Liberty views at SS, TT and FF of the lane
 and of the block, one corner per session. ``make LEVEL=cerise_rpo handoff``
 collects the block's GDS, LEF, Liberty views, netlist, SPEF and SDC from the
-finished top, after rerunning any stage whose inputs have changed. The latest
-finished top layout is run 42's, built by the flow at 9abca9d. The top is not
-signed off: sign-off of that layout gave SIGNOFF OPEN.
+finished top, after rerunning any stage whose inputs have changed. The views
+come from the latest finished top layout, which the README's status names with
+its sign-off. The top is not signed off.
