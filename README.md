@@ -39,7 +39,7 @@ What is open, each with a row in `signoff/pending`:
   which the tester's 3,000 ps window alone exceeds (`sdc:limits/shift`);
 * the record, since the recorded row is run 36's.
 
-`electrical` passes (0 pins over slew or capacitance; run 42 had 4), as do
+`electrical` passes (0 pins over slew or capacitance), as do
 drc, lvs, ir (1.52% VSS, 0.91% VDD), power (179.82 mW), equiv, gatesim,
 bench, coverage and mutants. In shift mode the scan enable's worst setup
 is +2,887.9 ps at SS into `u_lane4/scan_en`. Flat timing, the clock-tree
