@@ -186,8 +186,8 @@ sign-off run; all three fail (``reports/44_own_checks.txt``).
   ps, hold -1.6 ps at FF, 17 and 5 pins).
 * Clock tree (``scripts/check_clock_tree.tcl``): clk skew 200.0 ps at SS
   and 142.5 ps at FF, pclk 140.8 and 93.8 ps; lanes 1 and 5 at 43.8 ps
-  from the top's mean at SS (41.6 ps at FF), the other lanes within 23.4
-  ps; SLVT 2.2%.
+  from the top's mean at SS (41.6 ps at FF), the other lanes within 20.1
+  ps at SS and 23.4 ps at FF; SLVT 2.2%.
 * Correlation (``scripts/correlation.py cerise_rpo``): placement 34.3%,
   clock tree 37.6%, global route 61.4% of the worst endpoints within 15
   ps; M2 0.992, M3 1.562, M4 0.876, M6 0.761, M7 1.054.

@@ -918,3 +918,12 @@ A thirty-third, at 39da82d (the sized parameter of ``make taps`` from the
 settings), passed all 12 in about 17 minutes.
 A thirty-fourth, at a84b9f0 (run 44's records), passed all 12 in about 13
 minutes.
+A thirty-fifth, at b59a0f4 (the shift-bound pending row naming run 44's
+sign-off), passed all 12 in about 13 minutes, and a thirty-sixth, at
+4142677 (README without repeated run 44 figures), passed all 12 in about
+14 minutes.
+A thirty-seventh, at 260c6d4 (the integration notes' hand-off section
+pointing to the README's status), passed all 12 in about 15 minutes.
+Two more passes of all 12 steps, at 3b7aa6e (about 13 minutes) and at
+99b833e, were listed only in the README's former list of CI commits and
+are given here so that this list is whole.

@@ -399,14 +399,8 @@ which runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the lane's flow through placement with its floorplan and scan
 checks, the checks' own failing cases, the top's synthesis and
 `signoff run --early` at both levels. It passed 12 of 12 steps in a clean
-clone with an empty HOME at 8dd7550, af4ddb7, ff4fcf5, 302ce55, 9f69ecf,
-85a3812, 1a991d0, 5538939, 5229b44, 0b016f4, 37e0dd7, 28db357, ebb6899,
-053c4db, 01c92a5, 64f2233, 8638364, 3c17376, 3bf043c, b8501b5 (12
-minutes), 3b7aa6e (13 minutes), a482fb6, 705472f, b5143e6, eda0073,
-018095d (11 minutes), 9abca9d (16 minutes), c69c5cc, 99b833e, 6fb935c (17
-minutes), 55d3386 (16 minutes), 39da82d (17 minutes) and a84b9f0 (run
-44's records, 13 minutes). At 47ed45d it passed 11 of 12: the top's
-early sign-off failed on that commit's shift SDC (run 43's record). The layout stages
+clone with an empty HOME at 260c6d4, the latest commit it was run on
+(15 minutes); `runs/README.rst` lists every CI run and its result. The layout stages
 after placement, the clock-tree, correlation and flat-timing checks and
 their failing cases are not in CI, since they need the routed levels; they
 run under `make signoff`. The script checks for Icarus Verilog and for
