@@ -218,17 +218,23 @@ signoff:
 .DEFAULT_GOAL := all
 
 # ============================================================================
-# Scan and reset checks
+# Own checks: RTL lint, four-state runs, scan, clock tree, timing
 # ============================================================================
 
-.PHONY: check-scan check-reset-x check-clock-tree flat-timing correlation check-cases
+.PHONY: lint check-scan check-reset-x check-search-x check-clock-tree flat-timing correlation check-cases
 
 # The top's check also reads the lane's LEF for its lane stubs
 check-scan: $(BUILD)/4_place.odb $(BLOCK_VIEWS)
 	python3 scripts/check_scan_shift.py $(LEVEL)
 
+lint:
+	python3 scripts/lint_rtl.py
+
 check-reset-x:
-	python3 scripts/check_reset_x.py
+	python3 scripts/check_reset_x.py --run reset
+
+check-search-x:
+	python3 scripts/check_reset_x.py --run search
 
 check-clock-tree: $(BUILD)/6_final.odb $(BLOCK_VIEWS)
 	openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_clock_tree.tcl
@@ -243,6 +249,8 @@ check-cases:
 	bash tests/cases/check_floorplan_bad.sh
 	bash tests/cases/check_scan_shift_bad.sh
 	bash tests/cases/check_reset_x_bad.sh
+	bash tests/cases/check_search_x_bad.sh
+	bash tests/cases/lint_rtl_bad.sh
 	bash tests/cases/check_clock_tree_bad.sh
 	bash tests/cases/flat_timing_bad.sh
 	bash tests/cases/correlation_bad.sh

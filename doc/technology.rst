@@ -437,7 +437,13 @@ default) or ``cerise_rpo``, and OpenROAD runs with ``THREADS`` threads
                          ``build/handoff/<level>/``
    ``check-floorplan``   the floorplan and scan checks on the placed level
    ``check-scan``        the scan shift simulation through every chain
+   ``lint``              ``verilator -Wall`` lint of both levels' RTL; only the
+                         warnings that ``scripts/lint.vlt`` lists, with their
+                         reasons, may stay
    ``check-reset-x``     the four-state reset simulation of both levels
+   ``check-search-x``    a four-state simulation of one search of the top, with
+                         known inputs: every output known, the result as
+                         expected
    ``check-clock-tree``  skew, insertion and SLVT share of the routed level
    ``flat-timing``       the top with its eight lanes as netlists and SPEF
    ``correlation``       pre-route capacitance and stage timing against

@@ -1,7 +1,14 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_reset_x.py : four-state reset check of the RTL outputs
+# check_reset_x.py : four-state runs of the RTL, watching the outputs
 # ============================================================================
+#
+# Each run simulates a level's RTL in Icarus Verilog, whose unknown values a
+# two-state simulator cannot show. The reset runs hold every input that no
+# strobe qualifies at unknown and watch the idle outputs after reset. The
+# search run drives only known inputs through one search of the top, so an
+# unknown output there comes from the RTL itself. Every output must be known
+# in every sample, and zero where its valid or ready is low.
 
 import argparse
 import glob
@@ -15,14 +22,22 @@ import sys
 # Settings
 # ============================================================================
 
-LEVELS = {
-    "cerise_rpo": {"bench": "scripts/reset_x_top_tb.sv", "top": "reset_x_top_tb",
-                   "outputs": ["smp_ready", "res_valid", "res_data", "apb_ready", "apb_slverr", "apb_rdata"],
-                   "periods": {"clk": "CLK_PERIOD", "pclk": "PCLK_PERIOD"}},
-    "rpo_lane": {"bench": "scripts/reset_x_lane_tb.sv", "top": "reset_x_lane_tb",
-                 "outputs": ["bank_rvalid", "score_valid", "bank_rdata", "score_sqerr", "score_lowrel"],
-                 "periods": {"clk": "CLK_PERIOD"}},
-}
+TOP_OUTPUTS  = ["smp_ready", "res_valid", "res_data", "apb_ready", "apb_slverr", "apb_rdata"]
+TOP_PERIODS  = {"clk": "CLK_PERIOD", "pclk": "PCLK_PERIOD"}
+LANE_OUTPUTS = ["bank_rvalid", "score_valid", "bank_rdata", "score_sqerr", "score_lowrel"]
+
+# A run with "results" must also see that many results taken, each as its
+# bench expects, and no APB write refused
+RUNS = [
+    {"level": "rpo_lane", "run": "reset", "bench": "scripts/reset_x_lane_tb.sv", "top": "reset_x_lane_tb",
+     "outputs": LANE_OUTPUTS, "periods": {"clk": "CLK_PERIOD"}},
+    {"level": "cerise_rpo", "run": "reset", "bench": "scripts/reset_x_top_tb.sv", "top": "reset_x_top_tb",
+     "outputs": TOP_OUTPUTS, "periods": TOP_PERIODS},
+    {"level": "cerise_rpo", "run": "search", "bench": "scripts/search_x_top_tb.sv", "top": "search_x_top_tb",
+     "outputs": TOP_OUTPUTS, "periods": TOP_PERIODS, "results": 1},
+]
+LEVELS = sorted({setup["level"] for setup in RUNS})
+KINDS  = sorted({setup["run"] for setup in RUNS})
 MODELS      = ["tb/models/ICGx1_ASAP7_75t_L.sv", "tb/models/fakeram_256x128.sv", "tb/models/fakeram7_64x256.sv"]
 BLACK_BOXES = ["ICGx1_ASAP7_75t_L", "fakeram_256x128", "fakeram7_64x256"]
 
@@ -65,21 +80,23 @@ def compile_errors(log_path):
 
 
 # ============================================================================
-# One level
+# One run
 # ============================================================================
 
-def check_level(level, replacements, work_dir, timeout):
-    setup = LEVELS[level]
+def check_run(setup, replacements, work_dir, timeout):
+    level = setup["level"]
+    tag   = f"{level}_{setup['run']}"
+    label_run = f"{level} {setup['run']}"
     with open(f"designs/{level}.json") as design_file:
         design = json.load(design_file)
     files = [replacements.get(path, path) for path in design["files"]]
     missing = [path for path in files + MODELS + [setup["bench"]] if not os.path.isfile(path)]
     if missing:
-        result(False, f"{level} inputs", "missing " + ", ".join(missing))
+        result(False, f"{label_run} inputs", "missing " + ", ".join(missing))
         return
     for original in replacements:
         if original not in design["files"]:
-            result(False, f"{level} inputs", f"{original} is not an RTL file of {level}")
+            result(False, f"{label_run} inputs", f"{original} is not an RTL file of {level}")
             return
 
     parameters = []
@@ -87,71 +104,85 @@ def check_level(level, replacements, work_dir, timeout):
         if clock["port"] in setup["periods"]:
             parameters.append(f"-P{setup['top']}.{setup['periods'][clock['port']]}={clock['period_ns']}")
     if len(parameters) != len(setup["periods"]):
-        result(False, f"{level} inputs", f"clock periods not found in designs/{level}.json")
+        result(False, f"{label_run} inputs", f"clock periods not found in designs/{level}.json")
         return
 
     os.makedirs(work_dir, exist_ok=True)
-    for stale in glob.glob(f"{work_dir}/{level}_*"):
+    for stale in glob.glob(f"{work_dir}/{tag}_*"):
         os.remove(stale)
     sources = [setup["bench"]] + files + MODELS
 
     # RTL as written
-    image = f"{work_dir}/{level}_rtl.vvp"
-    compile_log = f"{work_dir}/{level}_rtl_compile.log"
+    image = f"{work_dir}/{tag}_rtl.vvp"
+    compile_log = f"{work_dir}/{tag}_rtl_compile.log"
     problem = run(["iverilog", "-g2012", "-gno-specify", "-o", image, "-s", setup["top"]]
                   + parameters + sources, compile_log, timeout)
     label = "RTL"
     if problem:
         errors = compile_errors(compile_log)
         detail = " | ".join(errors) if errors else problem
-        result(False, f"{level} rtl_compile", f"iverilog -g2012 rejects the RTL: {detail}")
+        result(False, f"{label_run} rtl_compile", f"iverilog -g2012 rejects the RTL: {detail}")
 
         # Icarus then runs the RTL as Yosys elaborates it, with no
         # optimization. Branches become ?: there, so an unknown select
         # gives an unknown result instead of taking the else branch.
         label = "elaborated RTL"
-        elaborated = f"{work_dir}/{level}_elaborated.v"
+        elaborated = f"{work_dir}/{tag}_elaborated.v"
         options = ["--top", level, "--no-implicit-memories"]
         for module in BLACK_BOXES:
             options += ["--blackboxed-module", module]
         script = (f"read_slang {' '.join(options)} {' '.join(files + MODELS)}; "
                   f"hierarchy -check -top {level}; proc; bwmuxmap; bmuxmap; demuxmap; "
                   f"write_verilog -noattr {elaborated}")
-        problem = run(["yosys", "-q", "-p", script], f"{work_dir}/{level}_elaborate.log", timeout)
+        problem = run(["yosys", "-q", "-p", script], f"{work_dir}/{tag}_elaborate.log", timeout)
         if problem or not os.path.isfile(elaborated):
-            result(False, f"{level} elaborate", f"yosys: {problem or 'no netlist'}")
+            result(False, f"{label_run} elaborate", f"yosys: {problem or 'no netlist'}")
             return
-        result(True, f"{level} elaborate", f"yosys read_slang and proc wrote {elaborated}")
+        result(True, f"{label_run} elaborate", f"yosys read_slang and proc wrote {elaborated}")
 
-        image = f"{work_dir}/{level}_elaborated.vvp"
-        compile_log = f"{work_dir}/{level}_elaborated_compile.log"
+        image = f"{work_dir}/{tag}_elaborated.vvp"
+        compile_log = f"{work_dir}/{tag}_elaborated_compile.log"
         problem = run(["iverilog", "-g2012", "-gno-specify", "-o", image, "-s", setup["top"]]
                       + parameters + [setup["bench"], elaborated] + MODELS, compile_log, timeout)
         if problem:
             errors = compile_errors(compile_log)
-            result(False, f"{level} compile", " | ".join(errors) if errors else problem)
+            result(False, f"{label_run} compile", " | ".join(errors) if errors else problem)
             return
-    result(True, f"{level} compile", f"iverilog -g2012 on the {label}")
+    result(True, f"{label_run} compile", f"iverilog -g2012 on the {label}")
 
-    # Reset and watch
-    simulation_log = f"{work_dir}/{level}_{'rtl' if label == 'RTL' else 'elaborated'}.log"
+    # Run and watch
+    simulation_log = f"{work_dir}/{tag}_{'rtl' if label == 'RTL' else 'elaborated'}.log"
     problem = run(["vvp", "-n", image], simulation_log, timeout)
     with open(simulation_log) as log:
         lines = log.read().splitlines()
     if problem or "XCHECK DONE" not in lines:
-        result(False, f"{level} simulation", problem or f"no end of run in {simulation_log}")
+        result(False, f"{label_run} simulation", problem or f"no end of run in {simulation_log}")
         return
     counts = {}
+    taken = None
     for line in lines:
         match = re.match(r"^XCHECK (\w+) samples (\d+) unknown (\d+) nonzero (\d+) first_ns (-?[\d.]+)$", line)
+        outcome = re.match(r"^XCHECK results (\d+) refused (\d+) mismatched (\d+)$", line)
         if match:
             counts[match.group(1)] = (int(match.group(2)), int(match.group(3)), int(match.group(4)),
                                       float(match.group(5)))
+        elif outcome:
+            taken = (int(outcome.group(1)), int(outcome.group(2)), int(outcome.group(3)))
         elif line.startswith("XCHECK") and line != "XCHECK DONE":
-            result(False, f"{level} simulation", f"unparsed line: {line}")
+            result(False, f"{label_run} simulation", f"unparsed line: {line}")
             return
+    if "results" in setup:
+        if taken is None:
+            result(False, f"{label_run} results", f"not reported in {simulation_log}")
+        elif taken != (setup["results"], 0, 0):
+            result(False, f"{label_run} results", f"{taken[0]} results taken, {taken[1]} APB writes refused, "
+                                                  f"{taken[2]} results unlike the bench's expectation; expected "
+                                                  f"{setup['results']} taken and none refused or unlike ({label})")
+        else:
+            result(True, f"{label_run} results", f"{taken[0]} taken as the bench expects, no APB write refused "
+                                                 f"({label})")
     for output in setup["outputs"]:
-        name = f"{level} {output}"
+        name = f"{label_run} {output}"
         if output not in counts:
             result(False, name, f"not reported in {simulation_log}")
             continue
@@ -171,8 +202,10 @@ def check_level(level, replacements, work_dir, timeout):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", choices=sorted(LEVELS), action="append",
+    parser.add_argument("--level", choices=LEVELS, action="append",
                         help="level to check, default both")
+    parser.add_argument("--run", choices=KINDS, action="append",
+                        help="kind of run, default all: reset (both levels), search (the top)")
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
                         help="simulate COPY in place of the RTL file")
     parser.add_argument("--work", default="build/work_checks/reset_x", help="work folder")
@@ -187,11 +220,13 @@ def main():
             continue
         replacements[original] = copy
 
-    for level in options.level or ["rpo_lane", "cerise_rpo"]:
+    for setup in RUNS:
+        if setup["level"] not in (options.level or LEVELS) or setup["run"] not in (options.run or KINDS):
+            continue
         try:
-            check_level(level, replacements, options.work, options.timeout)
+            check_run(setup, replacements, options.work, options.timeout)
         except (OSError, ValueError, KeyError) as error:
-            result(False, f"{level} inputs", str(error))
+            result(False, f"{setup['level']} {setup['run']} inputs", str(error))
 
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed > 0 or passed == 0 else 0)

@@ -66,6 +66,8 @@ step cerise_rpo_scan_shift  make LEVEL=cerise_rpo check-scan
 step cerise_rpo_clock_tree  make LEVEL=cerise_rpo check-clock-tree
 step cerise_rpo_correlation make LEVEL=cerise_rpo correlation
 step reset_four_state       make check-reset-x
+step search_four_state      make check-search-x
+step rtl_lint               make lint
 step flat_timing            make flat-timing
 step failing_cases          make check-cases
 wait
@@ -80,7 +82,7 @@ listed=(tech lane_layout top_synth
         rpo_lane_floorplan rpo_lane_scan_shift rpo_lane_clock_tree rpo_lane_correlation
         signoff_rpo_lane top_layout
         cerise_rpo_floorplan cerise_rpo_scan_shift cerise_rpo_clock_tree cerise_rpo_correlation
-        reset_four_state flat_timing failing_cases signoff_cerise_rpo)
+        reset_four_state search_four_state rtl_lint flat_timing failing_cases signoff_cerise_rpo)
 failed=0
 for file in "$LOGS"/*.status; do
   name=$(basename "$file" .status)

@@ -18,13 +18,13 @@ if cmp -s rtl/rpo_result.sv "$work/rpo_result.sv"; then
   exit 1
 fi
 
-python3 scripts/check_reset_x.py --level cerise_rpo --work "$work" \
+python3 scripts/check_reset_x.py --level cerise_rpo --run reset --work "$work" \
   --replace "rtl/rpo_result.sv=$work/rpo_result.sv" > "$log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL)' "$log"
 
 missing=0
-for item in 'cerise_rpo res_valid' 'cerise_rpo res_data'; do
+for item in 'cerise_rpo reset res_valid' 'cerise_rpo reset res_data'; do
   if ! grep -q "^FAIL $item:" "$log"; then
     echo "expected failure not reported: $item"
     missing=1

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# ============================================================================
+# lint_rtl_bad.sh : the lint must catch an undriven bit of the halved steps
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+work=build/work_checks/lint_bad
+mkdir -p "$work"
+log=$work/lint_rtl_bad.log
+
+# The tset field's halved step is assigned to bits 10:6 only, so bit 11 is
+# driven by nothing
+sed 's/^  assign halved\[11:6\]  = steps\[11:6\]/  assign halved[10:6]  = steps[11:6]/' \
+  rtl/rpo_search.sv > "$work/rpo_search.sv"
+if [ "$(diff rtl/rpo_search.sv "$work/rpo_search.sv" | grep -c '^[<>]')" -ne 2 ]; then
+  echo "the patch did not change exactly one line of rtl/rpo_search.sv"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+python3 scripts/lint_rtl.py --level cerise_rpo --work "$work" \
+  --replace "rtl/rpo_search.sv=$work/rpo_search.sv" > "$log" 2>&1
+status=$?
+cat "$log"
+
+missing=0
+if ! grep -q "^FAIL lint cerise_rpo: .*UNDRIVEN" "$log" \
+   || ! grep -q "%Warning-UNDRIVEN: .*rpo_search.sv.*'halved'\[11\]" "$log"; then
+  echo "expected failure not reported: UNDRIVEN on halved[11] of rpo_search"
+  missing=1
+fi
+
+if [ "$status" -ne 0 ] && [ "$missing" -eq 0 ]; then
+  echo "lint_rtl rejected the undriven halved[11] (exit $status)"
+  echo "1 passed, 0 failed"
+else
+  echo "lint_rtl accepted the undriven halved[11] (exit $status)"
+  echo "0 passed, 1 failed"
+  exit 1
+fi

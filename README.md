@@ -119,6 +119,23 @@ sign-off's (`runs/23_via_resistance.rst`). The finish writes its GDS
 without header dates, so a rebuilt layout gives the same file, and the
 top's finish stamp holds the lane's GDS.
 
+The bench runs in Verilator's two states, where a bit that nothing drives
+reads 0. Two own checks look for such bits: `make lint` (`verilator -Wall`
+on both levels' RTL, with only the warnings that `scripts/lint.vlt` lists
+and gives reasons for) and `make check-search-x` (one search of the top in
+Icarus Verilog's four states, with known inputs, a target-set step of 32
+that halves after the second pass, every output known in every cycle and
+the result as expected). Both pass on the RTL at the head, and each fails
+on the search's halved target-set step with its bit 11 left undriven
+(`tests/cases/lint_rtl_bad.sh`: UNDRIVEN and WIDTHTRUNC;
+`tests/cases/check_search_x_bad.sh`: `res_data` unknown while the result
+is offered). That fault passes the bench, since the halved step's bit 11
+is 0 in every cycle (a 6-bit step above 1 halves to at most 31, and 0 and
+1 stay), which is what an undriven bit reads in two states. The search run
+follows one path: a bit left undriven where that path does not carry it to
+a port passes it, and Icarus takes the else branch of an `if` on an
+unknown condition, which can hide an unknown. The lint covers every bit.
+
 Open:
 
 * The top at the head (`runs/44_top_signoff.rst`,
@@ -367,7 +384,7 @@ review or a failing test.
 
 The project needs the machine's `signoff` command (the sign-off; only
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
-KLayout's Python module (`$PYTHON_EXE`) for layout pictures, GNU make,
+Icarus Verilog (the scan and four-state checks), KLayout's Python module (`$PYTHON_EXE`) for layout pictures, GNU make,
 python3 and sha256sum, and the ASAP7 kit as installed with the flow scripts'
 platform folder (`$FLOW_HOME/platforms/asap7`).
 
@@ -379,8 +396,8 @@ Single stages run as `make LEVEL=rpo_lane place` or `make LEVEL=cerise_rpo
 synth`, and `make LEVEL=<level> handoff` collects GDS, LEF, Liberty,
 netlist, SPEF and SDC. A stage reruns only when the content of its inputs
 changes. `make signoff` runs both levels to GDS, the project's own checks
-(floorplan, scan shift, four-state reset, clock tree, correlation, flat
-timing and each check's failing case) and `signoff run` on both levels.
+(RTL lint, floorplan, scan shift, four-state reset and search, clock
+tree, correlation, flat timing and each check's failing case) and `signoff run` on both levels.
 Since 34338e3 it runs steps side by side where they do not need each
 other: the top's synthesis beside the lane's layout, the lane's checks and
 sign-off beside the top's layout, and the top's checks beside its
@@ -396,9 +413,10 @@ The test command is
     bash .ci/run
 
 which runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the lane's flow through placement with its floorplan and scan
-checks, the checks' own failing cases, the top's synthesis and
-`signoff run --early` at both levels. It passed 12 of 12 steps in a clean
+levels, the RTL lint, the four-state reset and search runs, the lane's flow
+through placement with its floorplan and scan checks, the checks' own
+failing cases, the top's synthesis and `signoff run --early` at both
+levels. It passed 12 of 12 steps in a clean
 clone with an empty HOME at 260c6d4, the latest commit it was run on
 (15 minutes); `runs/README.rst` lists every CI run and its result. The layout stages
 after placement, the clock-tree, correlation and flat-timing checks and
