@@ -927,3 +927,8 @@ pointing to the README's status), passed all 12 in about 15 minutes.
 Two more passes of all 12 steps, at 3b7aa6e (about 13 minutes) and at
 99b833e, were listed only in the README's former list of CI commits and
 are given here so that this list is whole.
+A thirty-eighth, at b36642b (the runs table's CI list made whole), passed
+all 12 in about 15 minutes.
+A thirty-ninth, at 541205b (the RTL lint and the four-state search run of
+the top, each with its failing case), passed all 16 steps in about 15
+minutes.
