@@ -228,13 +228,13 @@ check-scan: $(BUILD)/4_place.odb $(BLOCK_VIEWS)
 	python3 scripts/check_scan_shift.py $(LEVEL)
 
 lint:
-	python3 scripts/lint_rtl.py
+	python3 scripts/check_rtl.py --run lint
 
 check-reset-x:
-	python3 scripts/check_reset_x.py --run reset
+	python3 scripts/check_rtl.py --run reset
 
 check-search-x:
-	python3 scripts/check_reset_x.py --run search
+	python3 scripts/check_rtl.py --run search
 
 check-clock-tree: $(BUILD)/6_final.odb $(BLOCK_VIEWS)
 	openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_clock_tree.tcl
@@ -249,8 +249,7 @@ check-cases:
 	bash tests/cases/check_floorplan_bad.sh
 	bash tests/cases/check_scan_shift_bad.sh
 	bash tests/cases/check_reset_x_bad.sh
-	bash tests/cases/check_search_x_bad.sh
-	bash tests/cases/lint_rtl_bad.sh
+	bash tests/cases/check_rtl_undriven_bad.sh
 	bash tests/cases/check_clock_tree_bad.sh
 	bash tests/cases/flat_timing_bad.sh
 	bash tests/cases/correlation_bad.sh

@@ -1,7 +1,8 @@
 `verilator_config
 // ============================================================================
-// lint.vlt : the warnings that scripts/lint_rtl.py lets through, each with
-// its reason. Every other warning of verilator -Wall fails the lint.
+// lint.vlt : the warnings that the lint of scripts/check_rtl.py lets
+// through, each with its reason. Every other warning of verilator -Wall
+// fails the lint.
 // ============================================================================
 
 // The package gives every width of the specification's data formats; each

@@ -18,7 +18,7 @@ if cmp -s rtl/rpo_result.sv "$work/rpo_result.sv"; then
   exit 1
 fi
 
-python3 scripts/check_reset_x.py --level cerise_rpo --run reset --work "$work" \
+python3 scripts/check_rtl.py --level cerise_rpo --run reset --work "$work" \
   --replace "rtl/rpo_result.sv=$work/rpo_result.sv" > "$log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL)' "$log"
@@ -32,10 +32,10 @@ for item in 'cerise_rpo reset res_valid' 'cerise_rpo reset res_data'; do
 done
 
 if [ "$status" -ne 0 ] && [ "$missing" -eq 0 ]; then
-  echo "check_reset_x rejected the unreset res_valid (exit $status)"
+  echo "check_rtl's reset run rejected the unreset res_valid (exit $status)"
   echo "1 passed, 0 failed"
 else
-  echo "check_reset_x accepted the unreset res_valid (exit $status)"
+  echo "check_rtl's reset run accepted the unreset res_valid (exit $status)"
   echo "0 passed, 1 failed"
   exit 1
 fi

@@ -1,24 +1,28 @@
 // ============================================================================
-// search_x_top_tb.sv : unknown outputs of cerise_rpo through one search
+// x_top_tb.sv : unknown outputs of cerise_rpo, after reset or through a search
 // ============================================================================
 //
-// Four-state run for scripts/check_reset_x.py. After both resets it loads the
-// whole sector, commits one target set at all 64 indices, and runs a search
-// of three passes from a centre whose target-set step is 32 (Cerise-RPO
-// specification, section 4.2). Every lane then scores the same target set, so
-// no pass improves on the centre: the first pass keeps the steps and the
-// second halves them. Every input is known from reset on, so an unknown
-// output comes from the RTL, for instance from a bit that nothing drives.
+// Four-state runs for scripts/check_rtl.py. With SEARCH = 0 the bench holds
+// every input that no strobe qualifies at unknown and watches the idle
+// outputs after reset. With SEARCH = 1 every input is known: after both
+// resets it loads the whole sector, commits one target set at all 64
+// indices, and runs a search of three passes from a centre whose target-set
+// step is 32 (Cerise-RPO specification, section 4.2). Every lane then scores
+// the same target set, so no pass improves on the centre: the first pass
+// keeps the steps and the second halves them. An unknown output then comes
+// from the RTL, for instance from a bit that nothing drives.
 
 `timescale 1ns/1ps
 
-module search_x_top_tb;
+module x_top_tb;
 
   parameter real CLK_PERIOD  = 1.17647;
   parameter real PCLK_PERIOD = 5.0;
+  parameter bit  SEARCH      = 1'b0;
 
   localparam int CORE_RESET_CYCLES = 32;
   localparam int APB_RESET_CYCLES  = 8;
+  localparam int CHECK_CYCLES      = 1500;
   localparam int SECTOR_WORDS      = 2048;
   localparam int WORD_SAMPLES      = 21;
   localparam int BEAT_SAMPLES      = 8;
@@ -40,7 +44,7 @@ module search_x_top_tb;
   localparam logic [25:0] CENTRE = {8'd16, 6'd0, 6'd31, 6'd32};
   localparam logic [25:0] STEP   = {8'd0, 6'd0, 6'd32, 6'd0};
   // PASSES 3, WEIGHT 1, NOSTOP 0, THRESHOLD 16
-  localparam logic [31:0] SEARCH = 32'h0010_0103;
+  localparam logic [31:0] SEARCH_WORD = 32'h0010_0103;
 
   // ==========================================================================
   // Clocks, resets and inputs
@@ -54,15 +58,17 @@ module search_x_top_tb;
   always #(CLK_PERIOD / 2.0) clk = ~clk;
   always #(PCLK_PERIOD / 2.0) pclk = ~pclk;
 
-  logic [47:0]  smp_data   = '0;
+  // After reset, fields qualified by a strobe stay unknown while it is low;
+  // through a search every input is known
+  logic [47:0]  smp_data   = SEARCH ? '0 : 'x;
   logic         smp_valid  = 1'b0;
-  logic         smp_last   = 1'b0;
+  logic         smp_last   = SEARCH ? 1'b0 : 1'bx;
   logic         res_ready  = 1'b0;
-  logic [11:0]  apb_addr   = '0;
+  logic [11:0]  apb_addr   = SEARCH ? '0 : 'x;
   logic         apb_sel    = 1'b0;
   logic         apb_enable = 1'b0;
-  logic         apb_write  = 1'b0;
-  logic [31:0]  apb_wdata  = '0;
+  logic         apb_write  = SEARCH ? 1'b0 : 1'bx;
+  logic [31:0]  apb_wdata  = SEARCH ? '0 : 'x;
   logic         scan_en    = 1'b0;
   logic         test_mode  = 1'b0;
   logic [34:0]  scan_in    = '0;
@@ -75,34 +81,31 @@ module search_x_top_tb;
   logic         apb_slverr;
   logic [34:0]  scan_out;
 
-  cerise_rpo dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .pclk       (pclk),
-    .presetn    (presetn),
-    .smp_data   (smp_data),
-    .smp_valid  (smp_valid),
-    .smp_last   (smp_last),
-    .smp_ready  (smp_ready),
-    .res_data   (res_data),
-    .res_valid  (res_valid),
-    .res_ready  (res_ready),
-    .apb_addr   (apb_addr),
-    .apb_sel    (apb_sel),
-    .apb_enable (apb_enable),
-    .apb_write  (apb_write),
-    .apb_wdata  (apb_wdata),
-    .apb_rdata  (apb_rdata),
-    .apb_ready  (apb_ready),
-    .apb_slverr (apb_slverr),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
-  );
+  cerise_rpo dut (.*);
 
   // ==========================================================================
-  // Checks: every output known after reset, data zero while its valid is low
+  // Reset sequence
+  // ==========================================================================
+
+  logic core_checked = 1'b0;
+  logic apb_checked  = 1'b0;
+
+  initial begin
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_checked = 1'b1;
+  end
+
+  initial begin
+    repeat (APB_RESET_CYCLES) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_checked = 1'b1;
+  end
+
+  // ==========================================================================
+  // Checks
   // ==========================================================================
 
   localparam int OUTPUTS = 6;
@@ -121,12 +124,6 @@ module search_x_top_tb;
   int      unknown [OUTPUTS];
   int      nonzero [OUTPUTS];
   realtime first_bad [OUTPUTS];
-
-  logic core_checked = 1'b0;
-  logic apb_checked  = 1'b0;
-  int   results      = 0;
-  int   refused      = 0;
-  int   mismatched   = 0;
 
   initial begin
     for (int index = 0; index < OUTPUTS; index++) begin
@@ -149,6 +146,7 @@ module search_x_top_tb;
     end
   endfunction
 
+  // Data outputs must be zero while their valid is low, so unknown is wrong
   always @(negedge clk) begin
     if (core_checked) begin
       note(CHECK_SMP_READY, $isunknown(smp_ready), 1'b0);
@@ -166,8 +164,12 @@ module search_x_top_tb;
   end
 
   // ==========================================================================
-  // Drivers
+  // Search drivers
   // ==========================================================================
+
+  int results    = 0;
+  int refused    = 0;
+  int mismatched = 0;
 
   // Inputs change at falling edges; a transfer ends at the rising edge at
   // which apb_ready is 1 (interface document, section 3.1)
@@ -236,27 +238,14 @@ module search_x_top_tb;
   endfunction
 
   // ==========================================================================
-  // Sequence
+  // Sequence and report
   // ==========================================================================
 
-  initial begin
-    repeat (CORE_RESET_CYCLES) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
-    core_checked = 1'b1;
-  end
-
-  initial begin
+  task automatic run_search();
     logic [255:0] tset;
     int waited;
 
-    repeat (APB_RESET_CYCLES) @(posedge pclk);
-    @(negedge pclk);
-    presetn = 1'b1;
-    apb_checked = 1'b1;
-    wait (core_checked);
     repeat (16) @(posedge pclk);
-
     load_sector();
 
     tset = target_set();
@@ -269,7 +258,7 @@ module search_x_top_tb;
     apb_write_word(ADDR_WINDOW, 32'd0);
     apb_write_word(ADDR_CENTRE, 32'(CENTRE));
     apb_write_word(ADDR_STEP, 32'(STEP));
-    apb_write_word(ADDR_SEARCH, SEARCH);
+    apb_write_word(ADDR_SEARCH, SEARCH_WORD);
     apb_write_word(ADDR_CTRL, 32'h1);
 
     // The result is held one cycle, then taken
@@ -295,12 +284,22 @@ module search_x_top_tb;
       res_ready = 1'b0;
     end
     repeat (AFTER_CYCLES) @(negedge clk);
+  endtask
 
+  initial begin
+    wait (core_checked && apb_checked);
+    if (SEARCH) begin
+      run_search();
+    end else begin
+      repeat (CHECK_CYCLES) @(posedge clk);
+    end
     for (int index = 0; index < OUTPUTS; index++) begin
       $display("XCHECK %s samples %0d unknown %0d nonzero %0d first_ns %0.3f",
                names[index], samples[index], unknown[index], nonzero[index], first_bad[index]);
     end
-    $display("XCHECK results %0d refused %0d mismatched %0d", results, refused, mismatched);
+    if (SEARCH) begin
+      $display("XCHECK results %0d refused %0d mismatched %0d", results, refused, mismatched);
+    end
     $display("XCHECK DONE");
     $finish;
   end

@@ -1,14 +1,19 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_reset_x.py : four-state runs of the RTL, watching the outputs
+# check_rtl.py : own checks of the RTL: lint and four-state runs
 # ============================================================================
 #
-# Each run simulates a level's RTL in Icarus Verilog, whose unknown values a
-# two-state simulator cannot show. The reset runs hold every input that no
-# strobe qualifies at unknown and watch the idle outputs after reset. The
-# search run drives only known inputs through one search of the top, so an
-# unknown output there comes from the RTL itself. Every output must be known
-# in every sample, and zero where its valid or ready is low.
+# The lint runs verilator -Wall on a level's RTL; only the warnings that
+# scripts/lint.vlt lists, each with its reason, may stay. Among the others
+# are bits that nothing drives (UNDRIVEN), which a two-state simulation reads
+# as zero, and widths cut short on assignment (WIDTHTRUNC).
+#
+# The four-state runs simulate a level's RTL in Icarus Verilog, whose unknown
+# values a two-state simulator cannot show. The reset runs hold every input
+# that no strobe qualifies at unknown and watch the idle outputs after reset.
+# The search run drives only known inputs through one search of the top, so
+# an unknown output there comes from the RTL itself. Every output must be
+# known in every sample, and zero where its valid or ready is low.
 
 import argparse
 import glob
@@ -29,17 +34,20 @@ LANE_OUTPUTS = ["bank_rvalid", "score_valid", "bank_rdata", "score_sqerr", "scor
 # A run with "results" must also see that many results taken, each as its
 # bench expects, and no APB write refused
 RUNS = [
+    {"level": "rpo_lane", "run": "lint"},
+    {"level": "cerise_rpo", "run": "lint"},
     {"level": "rpo_lane", "run": "reset", "bench": "scripts/reset_x_lane_tb.sv", "top": "reset_x_lane_tb",
-     "outputs": LANE_OUTPUTS, "periods": {"clk": "CLK_PERIOD"}},
-    {"level": "cerise_rpo", "run": "reset", "bench": "scripts/reset_x_top_tb.sv", "top": "reset_x_top_tb",
-     "outputs": TOP_OUTPUTS, "periods": TOP_PERIODS},
-    {"level": "cerise_rpo", "run": "search", "bench": "scripts/search_x_top_tb.sv", "top": "search_x_top_tb",
-     "outputs": TOP_OUTPUTS, "periods": TOP_PERIODS, "results": 1},
+     "outputs": LANE_OUTPUTS, "periods": {"clk": "CLK_PERIOD"}, "parameters": {}},
+    {"level": "cerise_rpo", "run": "reset", "bench": "scripts/x_top_tb.sv", "top": "x_top_tb",
+     "outputs": TOP_OUTPUTS, "periods": TOP_PERIODS, "parameters": {}},
+    {"level": "cerise_rpo", "run": "search", "bench": "scripts/x_top_tb.sv", "top": "x_top_tb",
+     "outputs": TOP_OUTPUTS, "periods": TOP_PERIODS, "parameters": {"SEARCH": 1}, "results": 1},
 ]
 LEVELS = sorted({setup["level"] for setup in RUNS})
 KINDS  = sorted({setup["run"] for setup in RUNS})
 MODELS      = ["tb/models/ICGx1_ASAP7_75t_L.sv", "tb/models/fakeram_256x128.sv", "tb/models/fakeram7_64x256.sv"]
 BLACK_BOXES = ["ICGx1_ASAP7_75t_L", "fakeram_256x128", "fakeram7_64x256"]
+WAIVERS     = "scripts/lint.vlt"
 
 passed = 0
 failed = 0
@@ -80,17 +88,17 @@ def compile_errors(log_path):
 
 
 # ============================================================================
-# One run
+# One run: its inputs
 # ============================================================================
 
 def check_run(setup, replacements, work_dir, timeout):
     level = setup["level"]
-    tag   = f"{level}_{setup['run']}"
     label_run = f"{level} {setup['run']}"
     with open(f"designs/{level}.json") as design_file:
         design = json.load(design_file)
     files = [replacements.get(path, path) for path in design["files"]]
-    missing = [path for path in files + MODELS + [setup["bench"]] if not os.path.isfile(path)]
+    own = [setup["bench"]] if "bench" in setup else [WAIVERS]
+    missing = [path for path in files + MODELS + own if not os.path.isfile(path)]
     if missing:
         result(False, f"{label_run} inputs", "missing " + ", ".join(missing))
         return
@@ -98,16 +106,58 @@ def check_run(setup, replacements, work_dir, timeout):
         if original not in design["files"]:
             result(False, f"{label_run} inputs", f"{original} is not an RTL file of {level}")
             return
+    os.makedirs(work_dir, exist_ok=True)
+    if setup["run"] == "lint":
+        lint(level, files, work_dir, timeout)
+    else:
+        simulate(setup, design, files, work_dir, timeout)
 
-    parameters = []
+
+# ============================================================================
+# Lint
+# ============================================================================
+
+def lint(level, files, work_dir, timeout):
+    log_path = f"{work_dir}/{level}_lint.log"
+    problem = run(["verilator", "--lint-only", "-Wall", "--top-module", level,
+                   "--Mdir", f"{work_dir}/{level}_lint_obj", WAIVERS] + MODELS + files, log_path, timeout)
+    if problem.startswith(("timed out", "cannot start")):
+        result(False, f"{level} lint", problem)
+        return
+    with open(log_path) as log:
+        messages = [line.rstrip() for line in log if re.match(r"^%(Warning|Error)", line)]
+    if not problem and not messages:
+        result(True, f"{level} lint", f"verilator -Wall finds nothing beyond {WAIVERS} in {len(files)} files")
+        return
+    kinds = {}
+    for line in messages:
+        match = re.match(r"^%(Warning|Error)(?:-(\w+))?:", line)
+        kind = match.group(2) or match.group(1)
+        kinds[kind] = kinds.get(kind, 0) + 1
+    summary = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+    result(False, f"{level} lint", f"{problem or 'exit 0'}, {summary or 'no message'}")
+    for line in messages[:20]:
+        print(f"    {line}")
+
+
+# ============================================================================
+# Four-state run
+# ============================================================================
+
+def simulate(setup, design, files, work_dir, timeout):
+    level = setup["level"]
+    tag   = f"{level}_{setup['run']}"
+    label_run = f"{level} {setup['run']}"
+    parameters = [f"-P{setup['top']}.{name}={value}" for name, value in setup["parameters"].items()]
+    periods = []
     for clock in design["clocks"]:
         if clock["port"] in setup["periods"]:
-            parameters.append(f"-P{setup['top']}.{setup['periods'][clock['port']]}={clock['period_ns']}")
-    if len(parameters) != len(setup["periods"]):
+            periods.append(f"-P{setup['top']}.{setup['periods'][clock['port']]}={clock['period_ns']}")
+    if len(periods) != len(setup["periods"]):
         result(False, f"{label_run} inputs", f"clock periods not found in designs/{level}.json")
         return
+    parameters += periods
 
-    os.makedirs(work_dir, exist_ok=True)
     for stale in glob.glob(f"{work_dir}/{tag}_*"):
         os.remove(stale)
     sources = [setup["bench"]] + files + MODELS
@@ -205,10 +255,10 @@ def main():
     parser.add_argument("--level", choices=LEVELS, action="append",
                         help="level to check, default both")
     parser.add_argument("--run", choices=KINDS, action="append",
-                        help="kind of run, default all: reset (both levels), search (the top)")
+                        help="kind of run, default all: lint and reset (both levels), search (the top)")
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
-                        help="simulate COPY in place of the RTL file")
-    parser.add_argument("--work", default="build/work_checks/reset_x", help="work folder")
+                        help="lint and simulate COPY in place of the RTL file")
+    parser.add_argument("--work", default="build/work_checks/rtl", help="work folder")
     parser.add_argument("--timeout", type=int, default=600, help="seconds per tool run")
     options = parser.parse_args()
 

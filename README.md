@@ -120,16 +120,17 @@ without header dates, so a rebuilt layout gives the same file, and the
 top's finish stamp holds the lane's GDS.
 
 The bench runs in Verilator's two states, where a bit that nothing drives
-reads 0. Two own checks look for such bits: `make lint` (`verilator -Wall`
-on both levels' RTL, with only the warnings that `scripts/lint.vlt` lists
-and gives reasons for) and `make check-search-x` (one search of the top in
-Icarus Verilog's four states, with known inputs, a target-set step of 32
-that halves after the second pass, every output known in every cycle and
-the result as expected). Both pass on the RTL at the head, and each fails
-on the search's halved target-set step with its bit 11 left undriven
-(`tests/cases/lint_rtl_bad.sh`: UNDRIVEN and WIDTHTRUNC;
-`tests/cases/check_search_x_bad.sh`: `res_data` unknown while the result
-is offered). That fault passes the bench, since the halved step's bit 11
+reads 0. Two own checks of `scripts/check_rtl.py` look for such bits:
+`make lint` (`verilator -Wall` on both levels' RTL, with only the warnings
+that `scripts/lint.vlt` lists and gives reasons for) and `make
+check-search-x` (one search of the top in Icarus Verilog's four states,
+with known inputs, a target-set step of 32 that halves after the second
+pass, every output known in every cycle and the result as expected). Both
+pass on the RTL at the head, and each fails on the search's halved
+target-set step with its bit 11 left undriven
+(`tests/cases/check_rtl_undriven_bad.sh`: the lint reports UNDRIVEN and
+WIDTHTRUNC, and the search run `res_data` unknown while the result is
+offered). That fault passes the bench, since the halved step's bit 11
 is 0 in every cycle (a 6-bit step above 1 halves to at most 31, and 0 and
 1 stay), which is what an undriven bit reads in two states. The search run
 follows one path: a bit left undriven where that path does not carry it to
