@@ -931,4 +931,6 @@ A thirty-eighth, at b36642b (the runs table's CI list made whole), passed
 all 12 in about 15 minutes.
 A thirty-ninth, at 541205b (the RTL lint and the four-state search run of
 the top, each with its failing case), passed all 16 steps in about 15
-minutes.
+minutes, and a fortieth, at e45e20c (both checks in one script, one
+failing case for both), passed all 15 steps in about 15 minutes; the
+checks' lines are in ``reports/rtl_checks_e45e20c.txt``.

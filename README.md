@@ -137,7 +137,7 @@ follows one path: a bit left undriven where that path does not carry it to
 a port passes it, and Icarus takes the else branch of an `if` on an
 unknown condition, which can hide an unknown. The lint looks at every bit
 of every signal, whether a run reaches it or not. These results come from
-541205b, by hand and in CI.
+CI at e45e20c (`runs/reports/rtl_checks_e45e20c.txt`).
 
 Open:
 
@@ -419,8 +419,8 @@ which runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the RTL lint, the four-state reset and search runs, the lane's flow
 through placement with its floorplan and scan checks, the checks' own
 failing cases, the top's synthesis and `signoff run --early` at both
-levels. It passed 16 of 16 steps in a clean
-clone with an empty HOME at 541205b, the latest commit it was run on
+levels. It passed 15 of 15 steps in a clean
+clone with an empty HOME at e45e20c, the latest commit it was run on
 (15 minutes); `runs/README.rst` lists every CI run and its result. The layout stages
 after placement, the clock-tree, correlation and flat-timing checks and
 their failing cases are not in CI, since they need the routed levels; they
